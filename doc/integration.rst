@@ -11,8 +11,8 @@ Hand-off views
 ==============
 
 The stages after placement write the routed views to ``build/backend/`` (``make finish`` and
-``make views``, described under Clock tree, routing and ECO in the specification). After a
-timing ECO (``make eco``) take the layout and netlist of ``final_eco`` instead of ``final``.
+``make views``, described under Clock tree, routing and ECO in the specification). The
+``final`` files are those after the timing ECO.
 
 .. list-table::
    :header-rows: 1

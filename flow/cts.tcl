@@ -330,9 +330,11 @@ dict for {way gates} $ways {
     [expr {-1e12 * [branch_error $gates $register_mean]}]]
 }
 
-# Give the trunk a double-width, double-spacing rule
-# Leaf nets, which drive registers, keep the default rule to save tracks.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Give the trunk a double-spacing rule
+# Leaf nets, which drive registers, keep the default rule to save tracks. The wires keep the
+# default width: double-width trunks left non-rectangular joints on M5 (the kit's rectangle-only
+# rule), which detailed routing could not clear in 49 passes (run R1).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets 0
 foreach net [sta::find_all_clk_nets] {
   set leaf 0

@@ -1,4 +1,5 @@
 # Buea-PFE timing ECO on the routed database
+# One pass a session: the slow corner, then the fast, each writing the database and its parasitics.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set corner $::env(ECO_CORNER)
@@ -21,25 +22,13 @@ set output $::env(BACKEND_OUTPUT)
 set block [ord::get_db_block]
 file mkdir $::env(BACKEND_DIR)/reports
 
-# Read sign-off's parasitics, or extract them here
-# Sign-off names its files by the kit's corners, and the kit has one set of extraction rules.
-set pattern [dict get {slow {ss|slow|wc} fast {ff|fast|bc}} $corner]
-set spef ""
-foreach candidate [lsort [glob -nocomplain $::env(ECO_SPEF_DIR)/*.spef]] {
-  if {$spef eq "" || [regexp -nocase $pattern [file tail $candidate]]} {
-    set spef $candidate
-  }
+# Read the parasitics extracted after the last change
+# The kit has one set of extraction rules, so the slow and fast files are the same.
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+  error "no parasitics at $spef"
 }
-if {$spef ne ""} {
-  puts "reading $spef"
-} else {
-  puts "no sign-off parasitics in $::env(ECO_SPEF_DIR), extracting"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set spef $output.extracted.spef
-  file mkdir [file dirname $spef]
-  write_spef $spef
-}
+puts "reading $spef"
 read_spef $spef
 
 proc report_slacks {label} {
@@ -68,7 +57,9 @@ if {$clean} {
   write_db $output.odb
   write_def $output.def
   write_verilog $output.v
-  file copy -force $spef $output.spef
+  foreach spef_corner {slow fast} {
+    file copy -force $spef $output.$spef_corner.spef
+  }
   puts "nothing to repair, saved $output.odb unchanged"
   exit
 }
@@ -149,5 +140,7 @@ puts "saved $output.odb"
 # The next pass reads them, because sign-off's no longer match the edited nets.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $output.spef
+foreach spef_corner {slow fast} {
+  write_spef $output.$spef_corner.spef
+}
 report_slacks "$corner corner after the ECO"

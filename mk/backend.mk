@@ -6,7 +6,6 @@ BACKEND_PLACED ?= $(abspath $(BUILD)/flow/placed.odb)
 BACKEND_THREADS := 8
 # Setup slack (ps, negative) beyond which routing stops after the global route
 BACKEND_ROUTE_GATE_PS ?= 50
-BACKEND_SIGNOFF_SPEF ?= $(abspath $(BUILD)/signoff/buea_pfe/parasitics)
 BACKEND_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Liberty of each corner, cells of the flow's threshold voltages and the register file macro
@@ -53,18 +52,39 @@ define backend_gds
 	  || { tail -20 $(BACKEND_DIR)/logs/stream_$(notdir $(1)).log; exit 1; }
 endef
 
-.PHONY: cts route finish views eco backend-clean
+.PHONY: cts route routed finish views eco backend-clean
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
+routed: $(BACKEND_DIR)/routed.odb
 finish: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.png
 views: $(foreach corner,slow typical fast,$(BACKEND_DIR)/views/buea_pfe_$(corner).lib) \
   $(foreach mode,func shift mbist,$(BACKEND_DIR)/views/buea_pfe_$(mode).sdc) $(BACKEND_DIR)/views/buea_pfe.lef
-eco: $(BACKEND_DIR)/final_eco.gds
+eco: $(BACKEND_DIR)/final.odb
+
+# Hash each stage's inputs (flow_hash in mk/flow.mk)
+# A stage reruns when the content of its scripts, constraints or settings changes, not their dates.
+backend_sdc = $(FLOW_SDC_FUNC) $(FLOW_SDC_MBIST) $(BACKEND_SDC_SHIFT)
+backend_settings = $(BACKEND_THREADS) $(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_SIGNAL_LAYERS) $(FLOW_CLOCK_LAYERS)
+
+$(BACKEND_DIR)/hash/cts.sha: FORCE
+	$(call flow_hash,flow/cts.tcl flow/hold.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
+
+$(BACKEND_DIR)/hash/route.sha: FORCE
+	$(call flow_hash,flow/route.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ROUTE_GATE_PS))
+
+$(BACKEND_DIR)/hash/finish.sha: FORCE
+	$(call flow_hash,flow/finish.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
+
+$(BACKEND_DIR)/hash/views.sha: FORCE
+	$(call flow_hash,flow/views.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
+
+$(BACKEND_DIR)/hash/eco.sha: FORCE
+	$(call flow_hash,flow/eco.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 # Clock tree and setup repair, then hold one mode and corner a session
 # The last pass, at the slow corner, shows what the hold buffers cost setup.
-$(BACKEND_DIR)/cts.odb: $(BACKEND_PLACED) flow/cts.tcl flow/hold.tcl
+$(BACKEND_DIR)/cts.odb: $(BACKEND_PLACED) $(BACKEND_DIR)/hash/cts.sha
 	$(call backend_stage,cts,BACKEND_INPUT=$(BACKEND_PLACED) BACKEND_OUTPUT=$(BACKEND_DIR)/cts_tree.odb)
 	$(call backend_stage,hold,BACKEND_INPUT=$(BACKEND_DIR)/cts_tree.odb BACKEND_OUTPUT=$(BACKEND_DIR)/cts_func_fast.odb HOLD_MODE=func HOLD_CORNER=fast,_func_fast)
 	$(call backend_stage,hold,BACKEND_INPUT=$(BACKEND_DIR)/cts_func_fast.odb BACKEND_OUTPUT=$(BACKEND_DIR)/cts_mbist_fast.odb HOLD_MODE=mbist HOLD_CORNER=fast,_mbist_fast)
@@ -72,14 +92,23 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_PLACED) flow/cts.tcl flow/hold.tcl
 	$(call backend_stage,hold,BACKEND_INPUT=$(BACKEND_DIR)/cts_shift_fast.odb BACKEND_OUTPUT=$@ HOLD_MODE=func HOLD_CORNER=slow,_func_slow)
 
 # Global route, repair, detailed route
-$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb flow/route.tcl
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb $(BACKEND_DIR)/hash/route.sha
 	$(call backend_stage,route,BACKEND_INPUT=$<)
 
-# Fill, checks, database, DEF, netlist, parasitics and abstract
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/route.odb flow/finish.tcl
-	$(call backend_stage,finish,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/final)
+# Fill, checks, database, DEF, netlist, parasitics and abstract of the routed design
+$(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/hash/finish.sha
+	$(call backend_stage,finish,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/routed)
 
-$(BACKEND_DIR)/views/buea_pfe.lef $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
+# Timing ECO on the routed database: setup, slew and capacitance at the slow corner, then hold at
+# the fast. Each pass reads the parasitics extracted after the last change, and a clean pass
+# leaves the database as it is.
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/hash/eco.sha
+	@mkdir -p $(BACKEND_DIR)/eco
+	$(call backend_stage,eco,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/slow ECO_CORNER=slow ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_slow)
+	$(call backend_stage,eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/slow.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_SPEF=$(BACKEND_DIR)/eco/slow.fast.spef,_fast)
+
+$(BACKEND_DIR)/views/buea_pfe.lef: $(BACKEND_DIR)/routed.odb
+$(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
 
 # KLayout technology with the LEF paths counted from the DEF's folder
 $(BACKEND_DIR)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
@@ -101,7 +130,7 @@ $(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds
 	  view.max_hier(); view.zoom_fit(); view.save_image('$@', 1600, 820)"
 
 # Liberty views, one corner a session
-$(BACKEND_DIR)/views/buea_pfe_%.lib: $(BACKEND_DIR)/final.odb flow/views.tcl
+$(BACKEND_DIR)/views/buea_pfe_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/hash/views.sha
 	$(call backend_stage,views,BACKEND_OUTPUT=$(BACKEND_DIR)/final VIEW_CORNER=$*,_$*)
 
 # Constraints of each mode, as the sign-off configuration lists them
@@ -109,15 +138,6 @@ $(BACKEND_DIR)/views/buea_pfe_%.sdc: signoff/buea_pfe.toml
 	@mkdir -p $(@D)
 	cat $(call backend_mode_sdc,$*) > $@
 
-# Timing ECO on the finished database, setup and slew at the slow corner, then hold at the fast
-$(BACKEND_DIR)/final_eco.odb: $(BACKEND_DIR)/final.odb flow/eco.tcl $(wildcard $(BACKEND_SIGNOFF_SPEF)/*.spef)
-	@mkdir -p $(BACKEND_DIR)/eco
-	$(call backend_stage,eco,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/slow ECO_CORNER=slow ECO_SPEF_DIR=$(BACKEND_SIGNOFF_SPEF),_slow)
-	$(call backend_stage,eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/slow.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final_eco ECO_CORNER=fast ECO_SPEF_DIR=$(BACKEND_DIR)/eco,_fast)
-
-$(BACKEND_DIR)/final_eco.gds: $(BACKEND_DIR)/final_eco.odb $(BACKEND_DIR)/klayout.lyt
-	$(call backend_gds,$(BACKEND_DIR)/final_eco)
-
-backend-clean:
-	rm -rf $(BACKEND_DIR)/*.odb $(BACKEND_DIR)/*.def $(BACKEND_DIR)/*.gds $(BACKEND_DIR)/*.spef \
-	  $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports $(BACKEND_DIR)/views
+# Stream the database before the ECO too, to compare with the final one
+$(BACKEND_DIR)/routed.gds: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/klayout.lyt
+	$(call backend_gds,$(BACKEND_DIR)/routed)

@@ -28,7 +28,8 @@ checks_mbist_cycles = python3 scripts/check_mbist_cycles.py --build $(CHECKS_DIR
   $(if $(CHECKS_MBIST_LOG),--log $(CHECKS_MBIST_LOG))
 checks_ir_mbist = IR_DB=$(CHECKS_DB) IR_BUILD=$(CHECKS_DIR)/ir_mbist IR_SDC="$(CHECKS_SDC_MBIST)" \
   IR_SOURCES="$(CHECKS_IR_SOURCES)" $(CHECKS_OPENROAD) scripts/ir_mbist.tcl
-CHECKS := scan_shift four_state four_state_netlist collars mbist_cycles ir_mbist
+checks_placed = $(FLOW_ENV) CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/check_placed.tcl
+CHECKS := placed scan_shift four_state four_state_netlist collars mbist_cycles ir_mbist
 
 .PHONY: own-checks $(foreach check,$(CHECKS),check-$(subst _,-,$(check)))
 

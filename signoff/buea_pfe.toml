@@ -135,6 +135,11 @@ reason = "the line within its 4 KB page plays no part in page, region or set"
 
 [[allow]]
 what = "unread_input"
+names = ["fb_page[0]", "fb_page[1]", "fb_page[2]", "fb_page[3]"]
+reason = "the feedback table counts by region, page[39:4], so the page within its 16-page region plays no part"
+
+[[allow]]
+what = "unread_input"
 names = ["host_rd_tag"]
 reason = "the tag is carried with the read and used by nothing in the block"
 

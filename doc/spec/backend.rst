@@ -86,7 +86,10 @@ Its input is then moved to the trunk net that brings the ``axi_clk`` registers t
 arrival of the ``clk`` registers, because every AXI path starts or ends on ``clk``.
 
 Trunk nets, which drive only clock buffers, get the non-default rule ``clock_trunk`` (double
-width and double spacing on M4 to M7). Leaf nets keep the default rule.
+spacing on M4 to M7, default width). Leaf nets keep the default rule. A rule of double width as
+well left joints on M5 that break the kit's rectangle-only rule where a wide wire meets a via or
+a default-width stub; detailed routing of run R1 still had 63 such markers, almost all on clock
+nets, after 49 passes. Double spacing keeps the trunks' coupling low without them.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +126,11 @@ port budgets count from the registers' mean clock arrival, which exists only the
 
    * - Step
      - Setting
+   * - Tie cells
+     - ``repair_tie_fanout`` in placement: a tie cell beside each tied pin
    * - Test nets
-     - ``repair_design`` after the tree with ``scan_en`` and ``test_mode`` free
+     - ``repair_design`` in placement and again after the tree, with ``scan_en`` and
+       ``test_mode`` free
    * - Setup, functional mode
      - ``repair_timing -setup -repair_tns 100`` after the tree and again at global route
    * - Hold
@@ -134,8 +140,13 @@ port budgets count from the registers' mean clock arrival, which exists only the
      - ``repair_design`` at global route
 
 Every mode holds ``scan_en`` and ``test_mode`` constant, and repair skips a net held constant,
-so both are freed for one ``repair_design`` after the tree. Without it ``scan_en`` drives all
-8,484 scan flops from one input buffer.
+so both are freed for one ``repair_design`` in placement, where the buffers are placed with the
+rest of the logic, and once more after the tree. Without it ``scan_en`` drives all 10,780 scan
+flops from one input buffer; in placement the repair puts 763 buffers on the two nets.
+
+Synthesis ties the write-mask inputs of the 20 macros high through a single TIEHI cell, a net of
+1,283 loads across the die. ``repair_tie_fanout`` gives each load a tie cell of its own
+(1,282 TIEHI and 3 TIELO cells), so no tie net needs a route longer than a few tracks.
 
 The 15 ps hold margin covers the block's hold loss in flat timing at the chip (4 to 6 ps on this
 platform) and the gap between placement and extracted parasitics. Note that the functional mode
@@ -185,7 +196,8 @@ extraction rules.
 The GDS is streamed by KLayout with the platform's layer map, and the standard cells stay
 instances. The register file macros have no layout and stay black boxes.
 
-The abstract (``final.lef``) comes from ``write_abstract_lef``. OpenROAD writes the bounding box
+The abstract (``views/buea_pfe.lef``) comes from ``write_abstract_lef`` on the routed database;
+the ECO changes no pin and no obstruction. OpenROAD writes the bounding box
 as ``SIZE`` and covers the notch with the floorplan's obstructions there. The stage drops those
 rectangles and clips the ones that reach into the notch, so the obstructions form the L and the
 notch is free for the chip's routing. The kit's technology file has no ``OVERLAP`` layer, so
@@ -199,13 +211,14 @@ into every arc.
 ECO
 ---
 
-``flow/eco.tcl`` runs twice, once at the slow corner for setup, slew and capacitance and once at
-the fast corner for hold. The first pass reads the finished database and sign-off's parasitics
-(``build/signoff/buea_pfe/parasitics/*.spef``), or extracts its own where those do not exist, and
-the second reads the first pass's result with its fresh extraction. A pass with nothing to
-repair writes its input out unchanged, so you can rerun the stage at any time. Otherwise it
-removes the fill, repairs by sizing and buffering,
-legalizes only the new and resized cells (every other cell is locked), tears up the wires of
-every net on a changed or moved cell, and routes those nets globally and in detail. It then
-fills the rows again and writes ``final_eco.odb``, its DEF and its netlist, and the make target
-streams its GDS.
+``flow/eco.tcl`` runs between the routed database (``routed.odb``, the finish stage's output)
+and the final one (``final.odb``), in two sessions: at the slow corner for setup, slew and
+capacitance, then at the fast corner for hold. The first pass reads the routed database and the
+parasitics that the finish stage extracted from it, the second the first pass's result with its
+fresh extraction. A pass with nothing to repair writes its input out unchanged. Otherwise it
+removes the fill, repairs by sizing and buffering, legalizes only the new and resized cells
+(every other cell is locked), tears up the wires of every net on a changed or moved cell, and
+routes those nets globally and in detail. It then fills the rows again, writes the database, its
+DEF and its netlist ahead of a fresh extraction, and writes that extraction for both corners.
+``make finish`` streams the GDS from the final DEF; sign-off and the own checks judge
+``final.odb`` and ``final.gds``.
