@@ -3,18 +3,30 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+# Clock-pin slew that the typical pass repairs to, below the specification's 60 ps
+set clock_slew_target_ps $::env(ECO_CLOCK_SLEW_PS)
+# Hold slack that the fast pass repairs to, for the block's hold loss in flat timing at the chip
+set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
 
-# Load one corner and the finished database
-# The slow pass repairs setup, slew and capacitance, the fast pass hold. With both corners in one
-# session, OpenSTA would give axi_clk the other corner's latency up to its gate.
+# Load one corner and the routed database
+# The typical pass repairs clock-pin slew, the slow pass setup, slew and capacitance, and the fast
+# pass hold in one mode. With two corners in one session, OpenSTA would give axi_clk the other
+# corner's latency up to its gate.
 define_corners $corner
 foreach lib $::env(BACKEND_[string toupper $corner]_LIBS) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(BACKEND_INPUT)
 set ::clock_tree_built 1
-read_mode_constraints func
+read_mode_constraints $mode
 set_parasitics_model
+# As in hold repair, test_mode is freed in shift so that scan_clk reaches the AXI registers and
+# the macros through their clock gates.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells $pattern]
 }
@@ -36,20 +48,43 @@ proc report_slacks {label} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 }
-report_slacks "$corner corner before the ECO"
+report_slacks "$mode $corner corner before the ECO"
+
+# Clock nets with a sink pin over the slew target, and those pins
+proc pin_of {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+proc slow_clock_sinks {limit_ps} {
+  set over {}
+  foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $limit_ps} {
+        dict lappend over [$net getName] $iterm
+      }
+    }
+  }
+  return $over
+}
 
 # Count what is left to repair at this corner
-if {$corner eq "slow"} {
+if {$corner eq "typical"} {
+  set over [slow_clock_sinks $clock_slew_target_ps]
+  set clean [expr {[dict size $over] == 0}]
+  puts [format "to repair at the typical corner: %d clock nets with sink pins over %.1f ps" \
+    [dict size $over] $clock_slew_target_ps]
+} elseif {$corner eq "slow"} {
   set setup_slack [sta::worst_slack_cmd max]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  # Fanout is not counted: neither the Liberty nor the SDC limits it, and OpenSTA's count of
+  # fanout violations crashes (signal 11 in CheckFanouts) on this database.
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set clean [expr {$setup_slack >= 0 && $electrical == 0}]
-  puts [format "to repair at the slow corner: setup WNS %.1f ps, %d slew, capacitance or fanout violations" \
+  puts [format "to repair at the slow corner: setup WNS %.1f ps, %d slew or capacitance violations" \
     [expr {$setup_slack * 1e12}] $electrical]
 } else {
   set hold_slack [sta::worst_slack_cmd min]
-  set clean [expr {$hold_slack >= 0}]
-  puts [format "to repair at the fast corner: hold WNS %.1f ps" [expr {$hold_slack * 1e12}]]
+  set clean [expr {$hold_slack >= 1e-12 * $hold_margin_ps}]
+  puts [format "to repair at the fast corner in %s: hold WNS %.1f ps against a margin of %.1f ps" \
+    $mode [expr {$hold_slack * 1e12}] $hold_margin_ps]
 }
 
 # Leave a clean database as it is
@@ -73,11 +108,44 @@ foreach inst [$block getInsts] {
 # Repair by sizing and buffering
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$corner eq "typical"} {
+  # Split each slow clock net: a buffer at the centre of the slow sinks drives them over a short
+  # wire. The slow edges come from long thin wires, not from the drivers, whose own output edges
+  # are 18 to 36 ps, so a larger driver would not mend them.
+  set index 0
+  dict for {net_name iterms} $over {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $clock_slew_target_ps - 8} {
+        lappend pins [pin_of $iterm]
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    # insert_buffer appends a number to the names that it is given, and returns the instance.
+    set added [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins $pins \
+      -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index]
+    set buffer [$block findInst [get_full_name $added]]
+    if {$buffer eq "NULL"} {
+      error "insert_buffer made no instance for $net_name"
+    }
+    set new_net [[$buffer findITerm Y] getNet]
+    $new_net setSigType CLOCK
+    puts [format "clock net %s: buffer %s at (%.1f, %.1f) drives %d of its sinks on %s" \
+      $net_name [$buffer getName] {*}$location $count [$new_net getName]]
+    incr index
+  }
+} elseif {$corner eq "slow"} {
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 } else {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 }
 
 # Legalize only new and resized cells
@@ -143,4 +211,8 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 foreach spef_corner {slow fast} {
   write_spef $output.$spef_corner.spef
 }
-report_slacks "$corner corner after the ECO"
+report_slacks "$mode $corner corner after the ECO"
+if {$corner eq "typical"} {
+  puts [format "clock nets with sink pins over %.1f ps after the ECO: %d" $clock_slew_target_ps \
+    [dict size [slow_clock_sinks $clock_slew_target_ps]]]
+}

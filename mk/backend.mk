@@ -80,7 +80,7 @@ $(BACKEND_DIR)/hash/views.sha: FORCE
 	$(call flow_hash,flow/views.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 $(BACKEND_DIR)/hash/eco.sha: FORCE
-	$(call flow_hash,flow/eco.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
+	$(call flow_hash,flow/eco.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS))
 
 # Clock tree and setup repair, then hold one mode and corner a session
 # The last pass, at the slow corner, shows what the hold buffers cost setup.
@@ -99,13 +99,21 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/cts.odb $(BACKEND_DIR)/hash/route.sha
 $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/hash/finish.sha
 	$(call backend_stage,finish,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/routed)
 
-# Timing ECO on the routed database: setup, slew and capacitance at the slow corner, then hold at
-# the fast. Each pass reads the parasitics extracted after the last change, and a clean pass
-# leaves the database as it is.
+# Timing ECO on the routed database, one pass a session: clock-pin slew at the typical corner,
+# setup, slew and capacitance at the slow, then hold at the fast in the functional and shift
+# modes (MBIST's hold paths are the functional ones). Each pass reads the parasitics extracted
+# after the last change, and a clean pass leaves the database as it is.
+# Clock-pin slew target, 3 ps below the specification's 60 ps; hold margin for flat timing at the chip
+BACKEND_ECO_CLOCK_SLEW_PS := 57
+BACKEND_ECO_HOLD_MARGIN_PS := 5
+backend_eco_env = ECO_CLOCK_SLEW_PS=$(BACKEND_ECO_CLOCK_SLEW_PS) ECO_HOLD_MARGIN_PS=$(BACKEND_ECO_HOLD_MARGIN_PS)
+
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/hash/eco.sha
 	@mkdir -p $(BACKEND_DIR)/eco
-	$(call backend_stage,eco,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/slow ECO_CORNER=slow ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_slow)
-	$(call backend_stage,eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/slow.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_SPEF=$(BACKEND_DIR)/eco/slow.fast.spef,_fast)
+	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/clock ECO_CORNER=typical ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_clock)
+	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/clock.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/setup ECO_CORNER=slow ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/clock.slow.spef,_setup)
+	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.fast.spef,_hold_func)
+	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/hold.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_MODE=shift ECO_SPEF=$(BACKEND_DIR)/eco/hold.fast.spef,_hold_shift)
 
 $(BACKEND_DIR)/views/buea_pfe.lef: $(BACKEND_DIR)/routed.odb
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
@@ -120,14 +128,10 @@ $(BACKEND_DIR)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
 $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/klayout.lyt
 	$(call backend_gds,$(BACKEND_DIR)/final)
 
-# Picture of the routed layout, metal layers only
-$(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds
+# Picture of the routed layout, signal metal layers only
+$(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds scripts/layout_picture.py
 	@echo "backend: picture $(notdir $@)"
-	@$(PYTHON_EXE) -c "import klayout.lay as lay; view = lay.LayoutView(); view.load_layout('$<', True); \
-	  layout = view.cellview(0).layout(); \
-	  [layout.clear_layer(i) for i in layout.layer_indexes() if layout.get_info(i).layer not in (19, 20, 30, 40, 50, 60, 70, 80, 90)]; \
-	  view.load_layer_props('$(BACKEND_PLATFORM)/KLayout/asap7.lyp'); view.set_config('text-visible', 'false'); \
-	  view.max_hier(); view.zoom_fit(); view.save_image('$@', 1600, 820)"
+	@$(PYTHON_EXE) scripts/layout_picture.py $< $@
 
 # Liberty views, one corner a session
 $(BACKEND_DIR)/views/buea_pfe_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/hash/views.sha

@@ -27,7 +27,7 @@ proc check {name body} {
 }
 
 proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc plain_name {object} {
@@ -54,7 +54,7 @@ suppress_message PSM 39
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
+set dbu [$block getDbUnitsPerMicron]
 
 # Find the outline
 # The die is the L of a W x H box; the core is the same L inset by a margin on every side.
@@ -166,14 +166,10 @@ check notch {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      if {$box ne "NULL" && [overlaps [rect $box] $notch]} {
-        lappend intruders "wire of [plain_name $net]"
-      }
-    }
   }
+  # Signal wires are not read here: this OpenROAD gives a routed wire's extent only as a type that
+  # Tcl cannot open. The obstruction on every routing and cut layer, checked below, keeps the
+  # router out of the notch, and sign-off's routing check reports any wire on an obstruction.
   set blocked_layers {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -355,22 +351,7 @@ check layers {
       lappend problems "$setting $::env($setting)"
     }
   }
-  set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend problems "[plain_name $net] on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
+  # The routed wires' layers are sign-off's routing check (top_layer), so only the settings are read.
   result layers [expr {[llength $problems] == 0}] \
     "signals $::env(FLOW_SIGNAL_LAYERS), clocks $::env(FLOW_CLOCK_LAYERS), top allowed $top_signal_layer [lrange $problems 0 4]"
 }

@@ -152,4 +152,4 @@ model = ["tb/fakeregfile_128x64.sv"]
 # Feed points on the M9 straps (power.sources) follow once the grid and the chip's bump map are fixed.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

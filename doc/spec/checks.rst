@@ -1,9 +1,9 @@
 Own checks
 ==========
 
-The sign-off command judges the testbench, timing, layout and power of the block. Six short
-scripts check what it does not measure: the scan chains, reset values, MBIST collars, MBIST
-run length and the IR drop in MBIST. Each prints its progress and ends with a PASS or FAIL
+The sign-off command judges the testbench, timing, layout and power of the block. Seven short
+scripts check what it does not measure: the outline, pins and scan chain lengths, the scan
+chains' shift, reset values, MBIST collars, MBIST run length and the IR drop in MBIST. Each prints its progress and ends with a PASS or FAIL
 line, and exits with a non-zero code when it fails. A script that cannot run (a missing tool,
 file or report section, or a line it cannot read) fails as well. ``make own-checks`` runs them
 all, and each has its own target, listed below. By default they read the flow's latest
@@ -18,6 +18,14 @@ and ``CHECKS_SYNTH_NETLIST`` to another netlist to check other results. Work fil
    * - Script and target
      - What it covers
      - Limit
+   * - ``check_placed.tcl``, ``check-placed``
+     - Reads the database: the die and core form the L, utilization over the core L (filler
+       cells left out), nothing in the notch and an obstruction on every layer there, each pin
+       on its edge in the order of the floorplan section, the macros on the grid and in the
+       core, every supply pin connected, the flow's routing layers, the SLVT share of cells and
+       the 12 chains traced through the netlist. The routed wires' layers are left to sign-off's
+       routing check.
+     - 53% +- 4 utilization, SLVT at most 28%, chain lengths within 5%
    * - ``scan_shift_sim.py``, ``check-scan-shift``
      - Shifts a random stream through all 12 chains of the database's netlist in Icarus, with
        ``test_mode`` and ``scan_en`` at 1 on a 100 MHz clock, and compares each ``scan_out[i]``
