@@ -76,8 +76,8 @@ First review
        phase. The integration notes tell the chip how to align to it.
      - Run: the port rules on ``axi_clk_phase`` and the AXI edges in every bench run,
        ``+test=resets +seed=3`` and ``+test=resets +seed=4 +iterations=4`` (a reset in each
-       ``clk`` cycle of an AXI transfer). Planned: sign-off ``sdc``, ``clocks`` and ``slack`` with
-       the output budget of ``axi_clk_phase``
+       ``clk`` cycle of an AXI transfer). Run: sign-off ``sdc``, ``clocks`` and ``slack`` with
+       the output budget of ``axi_clk_phase``, all passing on the routed block (run R2)
    * - DR-6
      - A fill that completed after the scrub timeout, or after a reset had cleared the table,
        let its page be sent again while the first fill was still out.
@@ -124,7 +124,8 @@ First review
      - Run: ``+test=mbist`` (two groups, 2,565 cycles), with and without ``+sram_fault`` (a
        fault in macro 6 of group A and in macro 18 of group B). Run: own checks ``check-ir-mbist``
        (1.58% on VDD, 1.54% on VSS after the clock tree, an estimate) and
-       ``check-mbist-cycles``. Planned: sign-off ``power`` and ``ir`` in func
+       ``check-mbist-cycles``. Run: sign-off ``power`` and ``ir`` in func on the routed block
+       (run R2: 74.6 mW, of which 48.4 mW in the macros; drop 1.0%, 6.97 mV)
    * - DR-11
      - The plan's own area figures gave 50.5% utilization, not 53%, and the lower row of four
        ways did not fit under the notch with its channels and halos.
@@ -132,9 +133,9 @@ First review
      - The outline is derived from 53%, and the lower row of ways may run west of the notch.
        The lookup budget counts about 130 um of wire.
      - Run: ``scripts/check_placed.tcl`` outline, utilization and macros checks
-       (``make flow-ci``, ``make checks-placed``; 51.2% over the L after the clock tree) and
-       placed timing (``make place``, +0.8 ps). Planned: sign-off ``placement``, ``macros`` and
-       ``slack``
+       (``make flow-ci``, ``make checks-placed``; 51.4% over the L on the routed block of run
+       R2) and placed timing (``make place``, +0.8 ps). Run: sign-off ``placement``, ``macros``
+       and ``slack``, all passing on the routed block (run R2, setup +3.0 ps)
 
 Second review
 =============

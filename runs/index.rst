@@ -68,3 +68,13 @@ and taps, without the 5,617.9 um2 of macros.
      - 63 router violations after 49 passes, not finished
      - 12,123.6 after the tree
      - Clock tree and routing on the frozen outline
+   * - R2
+     - d4691d6
+     - GDS, ECO and a whole sign-off run (``SIGNOFF PASS``)
+     - +3.0 after the ECO (-6.9 before it)
+     - 0
+     - +5.3 (``func``, ``mbist``, ``shift`` at FF)
+     - 0
+     - 0 router violations; DRC deck 0 on 100 of 496 windows
+     - 12,018.8 placed cells, fill left out
+     - Routed layout on the frozen outline (``routed-layout.rst``, ``signoff-final.txt``)

@@ -212,13 +212,36 @@ ECO
 ---
 
 ``flow/eco.tcl`` runs between the routed database (``routed.odb``, the finish stage's output)
-and the final one (``final.odb``), in two sessions: at the slow corner for setup, slew and
-capacitance, then at the fast corner for hold. The first pass reads the routed database and the
-parasitics that the finish stage extracted from it, the second the first pass's result with its
-fresh extraction. A pass with nothing to repair writes its input out unchanged. Otherwise it
-removes the fill, repairs by sizing and buffering, legalizes only the new and resized cells
+and the final one (``final.odb``), in four sessions with one corner each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Pass
+     - Repairs
+     - How
+   * - TT, ``func``
+     - clock pins whose slew is over 57 ps, 3 ps inside the specification's 60 ps
+     - on each such clock net, a ``BUFx8`` at the centre of the sinks over 49 ps drives them
+       over a short wire. The slow edges come from long thin wires (1.5 kohm on one macro
+       clock net), not from the drivers, whose own edges are 18 to 36 ps.
+   * - SS, ``func``
+     - setup, slew and capacitance
+     - ``repair_design``, then ``repair_timing -setup``
+   * - FF, ``func``
+     - hold under 5 ps
+     - ``repair_timing -hold -hold_margin 5``; the margin covers the block's hold loss in flat
+       timing at the chip
+   * - FF, ``shift``
+     - hold under 5 ps
+     - as above, with ``test_mode`` freed as in hold repair
+
+MBIST's hold paths are the functional ones, so it has no pass of its own. Each pass reads the
+parasitics extracted after the last change. A pass with nothing to repair writes its input out
+unchanged. Otherwise it removes the fill, repairs, legalizes only the new and resized cells
 (every other cell is locked), tears up the wires of every net on a changed or moved cell, and
-routes those nets globally and in detail. It then fills the rows again, writes the database, its
-DEF and its netlist ahead of a fresh extraction, and writes that extraction for both corners.
-``make finish`` streams the GDS from the final DEF; sign-off and the own checks judge
+routes those nets globally and in detail. It then fills the rows again, writes the database,
+its DEF and its netlist ahead of a fresh extraction, and writes that extraction for both
+corners. ``make finish`` streams the GDS from the final DEF; sign-off and the own checks judge
 ``final.odb`` and ``final.gds``.

@@ -7,49 +7,59 @@ cover the measured fill latency, never sending a page that is already being fetc
 ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 100 C), in an
 L-shaped outline whose notch holds the DRAM-cache controller.
 
-![Layout after the clock tree: cells, power grid and the 20 macros outlined; signal wires not shown](runs/layout.png)
+![Routed layout: signal layers M2 to M7, one colour each, in the L-shaped outline with the notch at the upper right](runs/layout.png)
 
-The block is **not signed off**: detailed routing has not finished, so no routed database, GDS or
-whole `signoff` run exists yet. RTL freeze is at commit `d4691d6`; the RTL has not changed since.
-The figures below come from that RTL and from the bench and flow scripts of this commit, each from
-the run that the last column names (run names are those of `runs/index.rst`).
+The block is **signed off**: a whole `signoff run signoff/buea_pfe.toml` on the routed database
+of run R2 ends in `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable), and `signoff/pending` is empty. RTL freeze is at commit `d4691d6`; the RTL
+has not changed since. The layout figures come from run R2, made with the flow scripts of commit
+`bb383e4` (`make place`, `make finish`); the other figures from the bench and the sign-off of the
+same commit. Run names are those of `runs/index.rst`; `runs/signoff-final.txt` holds the sign-off
+run's output and its worst paths.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host reads accepted per cycle | 1.0 | 1.0 | `signoff --only bench`, `test=workload seed=1` |
+| host reads accepted per cycle | 1.0 | 1.0 | sign-off `bench`, `test=workload seed=1` |
 | prefetches per cycle that no completion takes | 1.0 | 1.0 | same run |
 | first prefetch after a host read | at most 11 cycles | 9 cycles | `test=streams` |
 | MBIST March C- on 20 macros | under 20,000 cycles | 2,566 cycles | `test=mbist` |
 | MBIST result per macro over AXI4-Lite | the faulty macro only | stuck-at in macro 6 and coupling fault in macro 11 give `BIST_RESULT` 0x840; stuck-at in macro 18 gives bit 18 | `test=mbist` with `sram_fault` |
-| core clock at SS, setup | 1,176 ps, slack not negative | +0.8 ps placed (ideal clocks); -1.8 ps after the tree and hold repair; -1.0 ps after global route and repair; sign-off with extracted parasitics not run | P4, R1 |
-| hold at FF | slack not negative | +14.3 ps (`func`), +15.0 ps (`mbist`, `shift`) after the tree, before routing | R1 |
-| utilization over the L | 53% | 51.2% after the tree and hold repair (open) | R1, `make checks-placed` |
-| SLVT cells | at most 28% | 0.3% | R1 |
-| scan chains | 12, lengths within 5% | 12 of 898 to 899 flops (0.1%); all 10,780 flops shift through with the described inversions | R1, `make check-scan-shift` |
-| static IR drop in MBIST | at most 3% per rail | VDD 1.58%, VSS 1.54% (estimate: abstract macro model, fed at the block's M9 pins) | R1, `make check-ir-mbist` |
-| signal layers | M1 to M7 | M2 to M7 | `make checks-placed` |
-| cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | `signoff --only size` |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage` |
+| core clock at SS, setup | 1,176 ps, slack not negative | +3.0 ps in `func` and `mbist` (extracted, after the ECO; -6.9 ps before it) | R2, sign-off `slack` |
+| hold, every mode and corner | slack not negative | +5.3 ps worst (FF, all three modes) | R2, sign-off `slack` |
+| clock-pin slew at TT | at most 60 ps | 48.9 ps worst register clock pin (sign-off); every clock pin under 57 ps after the ECO | R2, sign-off `clocks`, ECO log |
+| utilization over the L | 53% | 51.4% over the core L (cells and taps 12,187.9 um2, macros 5,617.9 um2; sign-off's 40.7% is over the core's bounding box) | R2, `make check-placed` |
+| SLVT cells | at most 28% | 0.7% (547 of 83,982) | R2, `make check-placed` |
+| scan chains | 12, lengths within 5% | 12 of 898 to 899 flops (0.1%); all 10,780 flops shift through with the described inversions | R2, `make own-checks` |
+| power in `func` at the workload | no target | 74.6 mW at TT, of which 48.4 mW in the macros (estimate: abstract macro model) | R2, sign-off `power` |
+| static IR drop | at most 3% per rail | 1.0% (6.97 mV) in `func` (sign-off); 1.58% VDD, 1.54% VSS in MBIST (own check, estimate) | R2, sign-off `ir`, `make own-checks` |
+| DRC and LVS | clean | 0 router violations; DRC deck clean on the 100 of 496 windows that sign-off drew; LVS by tracing metal to cell pins (no LVS deck for the kit) | R2, sign-off `routing`, `drc`, `lvs` |
+| MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | R2, `make own-checks` |
+| signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
+| cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | sign-off `size` |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | sign-off `coverage` |
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model, the Murphi models of the dedupe
 messages and of both pipelines (`make model`), the full-size RTL, the self-checking testbench
 (12 runs, all passing, with the mutant and coverage bars met), constraints for `func`, `shift` and
-`mbist`, the flow to a placed database on the L-shaped floorplan that meets timing, the clock tree
-and hold repair in all three modes, global routing without overflow, and the own checks.
+`mbist`, the flow from RTL to GDS on the L-shaped floorplan (placement, clock tree, hold repair in
+all three modes, routing, fill, a scripted ECO), the whole sign-off run, and the own checks.
 
-Open:
-- Detailed routing, fill, GDS, the hand-off views and the whole `signoff` run (`make signoff`).
-  Detailed routing converges slowly: 63 violations were left after 49 passes (run R1), most of
-  them on clock nets in the earlier pass.
-- Utilization is 51.2% against 53%: the outline allowed 15% for repair, tree and hold buffers, and
-  the flow used about 4%.
-- Setup at SS is 1.8 ps short after hold repair; the ECO stage (`flow/eco.tcl`) is written for
-  misses of this size and has not run on a routed database yet.
-
-Items that a `signoff` run reports as failing stand in `signoff/pending` with their figures.
+Open, and not failing any check:
+- Margins are thin: setup +3.0 ps at SS and hold +5.3 ps at FF. The flow's own timing reads
+  hold in `shift` up to 5 ps apart from sign-off's, which credits clock reconvergence.
+- Utilization is 51.4% against 53%: the outline allowed 15% for repair, tree and hold buffers,
+  and the flow used about 5%. The outline was fixed at RTL freeze and may only shrink.
+- The register file macro has an abstract, typical-only model, so power, IR drop and the paths
+  that touch a macro are estimates.
+- Sign-off's DRC deck ran on 100 of the die's 496 windows, and the routing check held nets with
+  the trunk rule to the LEF's spacing, not to the rule's double spacing.
+- Nine mutants survive (4 of 30 and 5 of 20), listed in `runs/signoff-final.txt`; the review
+  table gives the full-load limit of the dedupe filter (DR-14).
+- The hand-off views (`make views`) and the own checks on the final database are listed in
+  `runs/routed-layout.rst` with their results.
 
 ## Using the repository
 
@@ -63,10 +73,10 @@ and the Debian package `rumur` for `make model`.
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make finish` | clock tree, hold repair, routing, fill, GDS and the layout picture |
+| `make finish` | clock tree, hold repair, routing, fill, the ECO, GDS and the layout picture |
 | `make views` | the hand-off views: LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make eco` | the timing ECO on the finished database |
-| `make own-checks` | scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
+| `make eco` | the timing ECO, from the routed database to the final one |
+| `make own-checks` | outline, pins and chains, scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
 | `make signoff` | every stage from a clean checkout, then `signoff` and the own checks |
 
 Documents are in `doc/` (start at `doc/index.rst`), run records in `runs/`.
