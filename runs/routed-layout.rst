@@ -146,3 +146,79 @@ before:
      - none
      - unchanged
      - 56
+
+Sign-off
+--------
+
+``signoff run signoff/buea_pfe.toml -j 14 --record`` on ``final.odb`` and ``final.gds`` ended in
+``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (the first recording of ``runs/signoff.csv``). Its console output and worst
+paths are in ``signoff-final.txt``. Main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` and ``mbist`` at SS
+     - +3.0 ps (``u_dedupe.d2_page[2]`` to ``u_dedupe.u_issue.entry_page[6][36]``)
+   * - hold slack, every mode at FF
+     - +5.3 ps (``u_stream.s4_carry_state[4]`` to ``u_stream.u_distance.latency_s3[18]``)
+   * - clock latency, skew, worst register clock-pin slew
+     - 263 ps, 74 ps, 48.9 ps
+   * - power at TT on ``test=workload,seed=1``
+     - 74.6 mW (macros 48.4, internal 62.7, switching 9.2, leakage 2.7)
+   * - static IR drop in ``func``, fed at the block's M9 pins
+     - 1.0% (6.97 mV)
+   * - wire, vias
+     - 686,929 um, 984,951
+   * - router violations, DRC deck markers judged
+     - 0, 0 (the deck ran on 100 of 496 windows; 55,986 markers in 16 rules that stock blocks
+       also break are not judged)
+
+Sign-off reads utilization over the core's bounding box (40.7%); over the core L it is 51.4%.
+
+Own checks and views
+--------------------
+
+``make own-checks CHECKS_DB=build/backend/final.odb``::
+
+  PASS utilization: 51.4% (cells and taps 12188.6 um2, macros 5617.9 um2), target 53% +- 4
+  PASS slvt: 554 of 83988 cells, 0.7% (limit 28%)
+  PASS chains: 12 chains of 898 to 899 flops (spread 0.1%, limit 5%), 10780 scan flops
+  SCAN SHIFT PASS (12 chains, 10780 flops, 1862 shift cycles)
+  COLLARS PASS (20 macros)
+  MBIST CYCLES PASS (1 figure under 20000)
+  ok   VDD worst drop 9.97 mV (1.58%) over 629012 pins, limit 18.90 mV (3.0% of 0.63 V)
+  ok   VSS worst drop 9.73 mV (1.54%) over 629012 pins, limit 18.90 mV (3.0% of 0.63 V)
+  OWN CHECKS PASS
+
+The outline, notch, pin, macro, supply and layer items of ``check_placed.tcl`` passed as well,
+and both four-state runs (RTL and synthesized netlist). The pin count of the IR check includes
+the filler cells.
+
+``make views`` wrote the Liberty view of each corner in a session of its own, with the clock
+network's slowest edge over all clock pins, clock gates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - slowest clock edge (ps)
+   * - slow
+     - +3.0
+     - +2.7
+     - 71.0 (a macro clock gate's output)
+   * - typical
+     - +256.5
+     - +4.1
+     - 48.9
+   * - fast
+     - +343.2
+     - +2.0
+     - 46.2
+
+These sessions read the functional constraints without ``set_driving_cell``, as the views need,
+so their hold figures differ from sign-off's.

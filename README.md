@@ -27,8 +27,8 @@ run's output and its worst paths.
 | core clock at SS, setup | 1,176 ps, slack not negative | +3.0 ps in `func` and `mbist` (extracted, after the ECO; -6.9 ps before it) | R2, sign-off `slack` |
 | hold, every mode and corner | slack not negative | +5.3 ps worst (FF, all three modes) | R2, sign-off `slack` |
 | clock-pin slew at TT | at most 60 ps | 48.9 ps worst register clock pin (sign-off); every clock pin under 57 ps after the ECO | R2, sign-off `clocks`, ECO log |
-| utilization over the L | 53% | 51.4% over the core L (cells and taps 12,187.9 um2, macros 5,617.9 um2; sign-off's 40.7% is over the core's bounding box) | R2, `make check-placed` |
-| SLVT cells | at most 28% | 0.7% (547 of 83,982) | R2, `make check-placed` |
+| utilization over the L | 53% | 51.4% over the core L (cells and taps 12,188.6 um2, macros 5,617.9 um2; sign-off's 40.7% is over the core's bounding box) | R2, `make check-placed` |
+| SLVT cells | at most 28% | 0.7% (554 of 83,988) | R2, `make check-placed` |
 | scan chains | 12, lengths within 5% | 12 of 898 to 899 flops (0.1%); all 10,780 flops shift through with the described inversions | R2, `make own-checks` |
 | power in `func` at the workload | no target | 74.6 mW at TT, of which 48.4 mW in the macros (estimate: abstract macro model) | R2, sign-off `power` |
 | static IR drop | at most 3% per rail | 1.0% (6.97 mV) in `func` (sign-off); 1.58% VDD, 1.54% VSS in MBIST (own check, estimate) | R2, sign-off `ir`, `make own-checks` |
@@ -58,8 +58,6 @@ Open, and not failing any check:
   the trunk rule to the LEF's spacing, not to the rule's double spacing.
 - Nine mutants survive (4 of 30 and 5 of 20), listed in `runs/signoff-final.txt`; the review
   table gives the full-load limit of the dedupe filter (DR-14).
-- The hand-off views (`make views`) and the own checks on the final database are listed in
-  `runs/routed-layout.rst` with their results.
 
 ## Using the repository
 
