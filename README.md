@@ -48,8 +48,9 @@ messages and of both pipelines (`make model`), the full-size RTL, the self-check
 all three modes, routing, fill, a scripted ECO), the whole sign-off run, and the own checks.
 
 Open, and not failing any check:
-- Margins are thin: setup +3.0 ps at SS and hold +5.3 ps at FF. The flow's own timing reads
-  hold in `shift` up to 5 ps apart from sign-off's, which credits clock reconvergence.
+- Margins are thin: setup +3.0 ps at SS and hold +5.3 ps at FF. Before the ECO the flow's hold
+  figures per mode differed from sign-off's (the flow read +1.0 ps in `func`, sign-off +12.7 ps
+  there and +0.1 ps in `shift`); after it both read +5.3 ps.
 - Utilization is 51.4% against 53%: the outline allowed 15% for repair, tree and hold buffers,
   and the flow used about 5%. The outline was fixed at RTL freeze and may only shrink.
 - The register file macro has an abstract, typical-only model, so power, IR drop and the paths
