@@ -2315,6 +2315,159 @@ module buea_pfe_tb;
     settle(2000);
   endtask
 
+  // A stream that the history finds with its next page inside its region writes no carry entry,
+  // so a later read of that next page, after the stream has learned another stride, is of
+  // class learn. The three pages fall in three regions. The reads come 4 cycles apart, then
+  // the first three back to back.
+  task automatic directed_history_inside();
+    int          history_pages[3] = '{15, 24, 33};
+    logic [39:0] base;
+    int          gap;
+    note("directed history stream inside its region");
+    for (int pass = 0; pass < 2; pass++) begin
+      base = 40'h00_7300_0000 + 40'(pass) * 40'h1_0000;
+      gap = pass == 0 ? 4 : 1;
+      backend.deliver = 1'b0;
+      foreach (history_pages[n]) begin
+        host_read(line_of(base + 40'(history_pages[n]), 0), 1'b1);
+        idle(gap - 1);
+      end
+      idle(12);
+      if (!sent_count.exists(base + 40'd42))
+        fail($sformatf("history inside: stride 9 from %h gave no prefetch of %h", base + 40'd15, base + 40'd42));
+
+      // Learn a stride of 3, then read the page that the history stream expected.
+      read_candidates(base + 40'd36, 0, "history inside: learn read of stride 3");
+      read_candidates(base + 40'd42, 0, "history inside: read of the history stream's next page");
+      if (sent_count.exists(base + 40'd51))
+        fail($sformatf("history inside: %h left from a carry entry that the history stream may not write",
+                       base + 40'd51));
+      backend.deliver = 1'b1;
+      idle(8);
+    end
+  endtask
+
+  // The scrub revisits a set after it clears an entry there, so two lost fills of one set
+  // that age together are both cleared within a few idle cycles of each other.
+  task automatic directed_scrub_revisit();
+    logic [39:0] page = 40'h00_7400_0031;
+    logic [31:0] scrubbed;
+    logic [31:0] value;
+    int          polls;
+    note("directed scrub revisit");
+    settle(2000);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    for (int k = 0; k < 2; k++) begin
+      host_read(line_of(page + 40'(k) * 40'h80, 0), 1'b0);
+      backend.fills.delete(page + 40'(k) * 40'h80);
+    end
+    idle(fill_timeout - 30);
+    expect_register(REG_SCRUBBED, scrubbed);
+
+    // Wait for the first clear, then allow a few cycles for the revisit.
+    value = scrubbed;
+    for (polls = 0; polls < 400 && value == scrubbed; polls++)
+      axi_read_value(REG_SCRUBBED, value);
+    if (value == scrubbed)
+      fail("scrub revisit: neither lost fill was scrubbed");
+    idle(16);
+    expect_change(REG_SCRUBBED, scrubbed, 2, "scrub revisit: second lost fill of the set");
+  endtask
+
+  // A completion that arrives after its record's dem_valid removes the waiting record or clears
+  // its way, so none of these fills is left for the scrub. The fill lengths step across the
+  // record's check and write, and each length meets every slot of the demand-record queue.
+  task automatic directed_short_fills();
+    logic [39:0] base = 40'h00_7500_0000;
+    logic [31:0] scrubbed;
+    int          n = 0;
+    note("directed short demand fills");
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    for (int latency = 3; latency < 15; latency++)
+      for (int slot = 0; slot < 8; slot++) begin
+        n++;
+        backend.demand_latency_min = latency;
+        backend.demand_latency_max = latency;
+        host_read(line_of(base + 40'(n * n * 4099 + n * 131), 0), 1'b0);
+        idle(30);
+      end
+    backend.demand_latency_min = backend.latency_min;
+    backend.demand_latency_max = backend.latency_max;
+    idle(9 * ((fill_timeout + 7) / 8) + 300);
+    expect_change(REG_SCRUBBED, scrubbed, 0, "short fills");
+  endtask
+
+  // The request after a handshake is shown in the next cycle, also when the last queued entry
+  // is the only one left. The queue fills behind a held request, its entries 2 to 7 are removed,
+  // and the removal of entry 1 comes a few cycles before or after the handshake. Entry 1 leaves
+  // next if its removal comes too late, else entry 8 does.
+  task automatic directed_last_entry();
+    logic [39:0] base;
+    logic [39:0] held;
+    int          waited;
+    note("directed last queued request");
+    for (int pass = 0; pass < 8; pass++) begin
+      base = 40'h00_7600_0000 + 40'(pass) * 40'h1_0000;
+      for (int p = 0; p < 40; p++)
+        host_read(line_of(base + 40'(p), 0), 1'b1);
+      idle(20);
+      backend.deliver = 1'b0;
+      backend.ready_mode = 2;
+      for (int i = 0; i < 9; i++)
+        host_read(line_of(base + 40'(40 + i), 0), 1'b1);
+      idle(20);
+      held = pf_page;
+      for (int i = 2; i <= 7; i++)
+        host_read(line_of(held + 40'(i), 3), 1'b0);
+      idle(8);
+      host_read(line_of(held + 40'd1, 3), 1'b0);
+      idle(pass % 4);
+      backend.ready_mode = 0;
+
+      // Wait for the held request to leave, then expect the last entry at once.
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (pf_valid && pf_page == held && waited < 40);
+      if (!pf_valid || (pf_page != held + 40'd1 && pf_page != held + 40'd8))
+        fail($sformatf("last entry: cycle after the handshake of %h shows %s%h, expected %h or %h", held,
+                       pf_valid ? "" : "no request, page ", pf_page, held + 40'd1, held + 40'd8));
+      note($sformatf("last entry: %h followed %h", pf_page, held));
+      backend.deliver = 1'b1;
+      settle(1500);
+    end
+  endtask
+
+  // The scrub uses idle slots of the read port only. A lost fill ages out while a stream read on
+  // every cycle keeps the port busy with its candidates, and is scrubbed once the stream stops.
+  task automatic directed_busy_scrub();
+    logic [39:0] lost = 40'h00_7700_0045;
+    logic [39:0] base = 40'h00_7710_0000;
+    logic [31:0] scrubbed;
+    logic [31:0] during;
+    note("directed scrub held off by a busy read port");
+    settle(2000);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    host_read(line_of(lost, 0), 1'b0);
+    backend.fills.delete(lost);
+    idle(fill_timeout - 150);
+    fork
+      for (int p = 0; p < 800; p++)
+        host_read(line_of(base + 40'(p), 0), 1'b1);
+      begin
+        idle(700);
+        axi_read_value(REG_SCRUBBED, during);
+      end
+    join
+    if (during != scrubbed)
+      fail($sformatf("busy scrub: SCRUBBED rose by %0d while every slot of the read port was taken",
+                     during - scrubbed));
+    settle(1500);
+    idle(200);
+    expect_change(REG_SCRUBBED, scrubbed, 1, "busy scrub: lost fill after the stream");
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -2331,10 +2484,15 @@ module buea_pfe_tb;
     directed_history();
     directed_history_carry();
     directed_learn_boundary();
+    directed_history_inside();
     directed_queue_removal();
     directed_scrub_age();
     directed_cutback();
     directed_latency();
+    directed_scrub_revisit();
+    directed_short_fills();
+    directed_last_entry();
+    directed_busy_scrub();
 
     // longer fills allowed, so completions can wait out the distance streams
     fill_timeout = 4096;
