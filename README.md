@@ -36,7 +36,7 @@ run's output and its worst paths.
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | R2, `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | sign-off `size` |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (one of each proved equivalent) | sign-off `mutants` on the bench of commit `3531bce` |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (one further mutant in each draw was proved equivalent) | sign-off `mutants` on the bench of commit `3531bce` |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | sign-off `coverage` |
 
 ## Closed and open
