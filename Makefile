@@ -11,6 +11,7 @@ SIGNOFF_CORES ?= 8
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/backend.mk
+-include mk/views.mk
 -include mk/checks.mk
 
 .PHONY: help lock check-sources ci signoff-function signoff-early signoff

@@ -301,10 +301,13 @@ is sized for 53%:
 
 .. math::
 
-   1.6\,H^2 - 6\,mH + 4\,m^2 = \frac{1.15\,A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.53}
+   1.6\,H^2 - 6\,mH + 4\,m^2 = \frac{1.113\,A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.53}
 
-A\ :sub:`cells` is the synthesized cell area with the synthesis buffers removed, and the 15%
-allowance covers repair, port buffers, the clock tree and hold buffers. A\ :sub:`scan` is the
+A\ :sub:`cells` is the synthesized cell area with the synthesis buffers removed, and the 11.3%
+allowance covers repair, port buffers, tie cells, the clock tree and hold buffers. It is what
+run R2 measured from synthesis to the routed block (12,018.8 um\ :sup:`2` of cells without taps,
+less the scan swap, over 10,095.4 um\ :sup:`2`). The first outline allowed 15%, the top of the
+8 to 24% that runs on this platform grew, and came out 1.6 points under 53%. A\ :sub:`scan` is the
 area that the scan swap adds. The taps are the kit's tap cell (0.108 x 0.27 um,
 0.0292 um\ :sup:`2`), used as tap and as end cap, and are estimated at one every 25 um of row and
 two end caps a row. With a row height of 0.27 um and rows of 2H in the lower arm and 1.2H in
@@ -318,9 +321,9 @@ The taps are estimated at the H found without them, and H is then solved again w
 is finally rounded to the nearest multiple of 2.16 um, so that both arms hold whole rows and
 the north-edge macros keep their M4 pins on track.
 
-The figures below are those of the floorplan section, from the latest synthesis of the full
-design (``make synth``, ORFS, LVT cells, before scan, ``STREAM_WAYS`` = 8). It gave 73,455 cells
-without the synthesis buffers and 87,497 with them.
+The figures below are those of the floorplan section, from the synthesis at RTL freeze
+(``make synth``, ORFS, LVT cells, before scan, ``STREAM_WAYS`` = 8). It gave 73,160 cells
+without the synthesis buffers and 10,780 flops.
 
 .. list-table::
    :header-rows: 1
@@ -329,23 +332,23 @@ without the synthesis buffers and 87,497 with them.
    * - Item
      - Value
      - Unit
-   * - Cells with the allowance, 1.15 x 9,895.4
-     - 11,379.7
+   * - Cells with the allowance, 1.113 x 10,095.4
+     - 11,236.2
      - um\ :sup:`2`
    * - Scan swap
-     - 779.1
+     - 785.9
      - um\ :sup:`2`
    * - Macros, 20 x 8.36 x 33.6 um
      - 5,617.9
      - um\ :sup:`2`
    * - H without taps
-     - 148.85
+     - 148.29
      - um
-   * - Taps at that H (about 6,350 cells)
-     - 186
+   * - Taps at that H (about 6,300 cells)
+     - 184
      - um\ :sup:`2`
    * - H with taps
-     - 149.61
+     - 149.05
      - um
    * - H rounded to 69 x 2.16 um
      - 149.04

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 # repair, tree and hold buffers (an allowance). Taps are estimated at one each 25 um of row and
 # two end caps a row.
 set target_utilization 0.53
-set growth_allowance 0.15
+set growth_allowance $::env(FLOW_GROWTH)
 set margin 2.16
 set tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_L]]
 set grown_area [expr {$cell_area * (1 + $growth_allowance) + $scan_area}]

@@ -52,14 +52,12 @@ define backend_gds
 	  || { tail -20 $(BACKEND_DIR)/logs/stream_$(notdir $(1)).log; exit 1; }
 endef
 
-.PHONY: cts route routed finish views eco backend-clean
+.PHONY: cts route routed finish eco backend-clean
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 routed: $(BACKEND_DIR)/routed.odb
 finish: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.png
-views: $(foreach corner,slow typical fast,$(BACKEND_DIR)/views/buea_pfe_$(corner).lib) \
-  $(foreach mode,func shift mbist,$(BACKEND_DIR)/views/buea_pfe_$(mode).sdc) $(BACKEND_DIR)/views/buea_pfe.lef
 eco: $(BACKEND_DIR)/final.odb
 
 # Hash each stage's inputs (flow_hash in mk/flow.mk)
@@ -75,9 +73,6 @@ $(BACKEND_DIR)/hash/route.sha: FORCE
 
 $(BACKEND_DIR)/hash/finish.sha: FORCE
 	$(call flow_hash,flow/finish.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
-
-$(BACKEND_DIR)/hash/views.sha: FORCE
-	$(call flow_hash,flow/views.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 $(BACKEND_DIR)/hash/eco.sha: FORCE
 	$(call flow_hash,flow/eco.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS))
@@ -115,7 +110,6 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/hash/eco.sha
 	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.fast.spef,_hold_func)
 	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/hold.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_MODE=shift ECO_SPEF=$(BACKEND_DIR)/eco/hold.fast.spef,_hold_shift)
 
-$(BACKEND_DIR)/views/buea_pfe.lef: $(BACKEND_DIR)/routed.odb
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
 
 # KLayout technology with the LEF paths counted from the DEF's folder
@@ -132,15 +126,6 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/klayout.lyt
 $(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds scripts/layout_picture.py
 	@echo "backend: picture $(notdir $@)"
 	@$(PYTHON_EXE) scripts/layout_picture.py $< $@
-
-# Liberty views, one corner a session
-$(BACKEND_DIR)/views/buea_pfe_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/hash/views.sha
-	$(call backend_stage,views,BACKEND_OUTPUT=$(BACKEND_DIR)/final VIEW_CORNER=$*,_$*)
-
-# Constraints of each mode, as the sign-off configuration lists them
-$(BACKEND_DIR)/views/buea_pfe_%.sdc: signoff/buea_pfe.toml
-	@mkdir -p $(@D)
-	cat $(call backend_mode_sdc,$*) > $@
 
 # Stream the database before the ECO too, to compare with the final one
 $(BACKEND_DIR)/routed.gds: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/klayout.lyt

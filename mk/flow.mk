@@ -14,9 +14,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_PLACE_DENSITY := 0.60
 FLOW_SIGNAL_LAYERS := M2-M7
 FLOW_CLOCK_LAYERS := M4-M7
-# Outline height in um, fixed at RTL freeze from the synthesized area (W = 2H = 302.40 um);
+# Outline height in um, fixed at RTL freeze from the synthesized area (W = 2H = 298.08 um);
 # empty derives it again from the netlist.
-FLOW_FLOOR_HEIGHT := 151.20
+FLOW_FLOOR_HEIGHT := 149.04
+# Cell area growth from synthesis to the routed block (repair, tree and hold buffers), as run R2 measured
+FLOW_GROWTH := 0.113
 
 # Sources
 FLOW_RTL := rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -29,7 +31,7 @@ FLOW_ENV := FLOW_SCRIPTS=$(abspath flow) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLO
   FLOW_VT="$(FLOW_VT)" FLOW_DONT_USE="$(FLOW_DONT_USE)" \
   FLOW_SDC_FUNC="$(abspath $(FLOW_SDC_FUNC))" FLOW_SDC_MBIST="$(abspath $(FLOW_SDC_MBIST))" \
   FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS) \
-  FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_FLOOR_HEIGHT=$(FLOW_FLOOR_HEIGHT) \
+  FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_FLOOR_HEIGHT=$(FLOW_FLOOR_HEIGHT) FLOW_GROWTH=$(FLOW_GROWTH) \
   SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb
 FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 
@@ -66,7 +68,7 @@ $(FLOW_DIR)/hash/synth.sha: FORCE
 	$(call flow_hash,$(FLOW_RTL) flow/config.mk $(FLOW_SDC_FUNC),$(FLOW_SYNTH_VT) $(FLOW_DONT_USE) $(FLOW_RTL))
 
 $(FLOW_DIR)/hash/floorplan.sha: FORCE
-	$(call flow_hash,flow/floorplan.tcl $(FLOW_TCL),$(FLOW_FLOOR_HEIGHT) $(FLOW_VT))
+	$(call flow_hash,flow/floorplan.tcl $(FLOW_TCL),$(FLOW_FLOOR_HEIGHT) $(FLOW_GROWTH) $(FLOW_VT))
 
 $(FLOW_DIR)/hash/pdn.sha: FORCE
 	$(call flow_hash,flow/pdn.tcl $(FLOW_TCL),)

@@ -2,7 +2,8 @@
 
 set failures 0
 set target_utilization 53.0
-set utilization_tolerance 4.0
+# One 2.16 um step of the outline's height moves utilization by about 0.8 point.
+set utilization_tolerance 0.8
 set slvt_limit 28.0
 set chain_count 12
 set chain_spread_limit 5.0
@@ -114,7 +115,9 @@ check outline {
 }
 
 # Utilization over the core L
-# Filler cells are left out, so a filled database reads as the placed one.
+# Filler cells are left out, so a filled database reads as the placed one. A routed database is
+# held to the target. Before routing, the repair, tree and hold buffers are still to come, so the
+# figure may lie below the target by the flow's growth allowance on the cells placed so far.
 check utilization {
   set cell_area 0.0
   set macro_area 0.0
@@ -130,10 +133,25 @@ check utilization {
       set cell_area [expr {$cell_area + $area}]
     }
   }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% (cells and taps %.1f um2, macros %.1f um2), target %.0f%% +- %.0f" \
-      $utilization $cell_area $macro_area $target_utilization $utilization_tolerance]
+  set high [expr {$target_utilization + $utilization_tolerance}]
+  if {$routed} {
+    set low [expr {$target_utilization - $utilization_tolerance}]
+    set stage routed
+  } else {
+    set low [expr {$high - 2 * $utilization_tolerance - 100 * $::env(FLOW_GROWTH) * $cell_area / $core_area}]
+    set stage "before routing"
+  }
+  result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% %s (cells and taps %.1f um2, macros %.1f um2), limits %.1f%% to %.1f%%" \
+      $utilization $stage $cell_area $macro_area $low $high]
 }
 
 # Notch keep-out

@@ -56,3 +56,13 @@ output_ns = [0.0, 1.060]
 [[goal]]
 figure = "bench_host_reads_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "bench_prefetches_per_free_cycle"
+min = 1.0
+
+# Outline at RTL freeze: the 2:1 box whose L gives 53% utilization over the core L
+# at the nearest 2.16 um height step (H = 149.04 um, W = 298.08 um).
+[[goal]]
+figure = "die_area_um2"
+max = 44430

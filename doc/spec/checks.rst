@@ -25,7 +25,7 @@ and ``CHECKS_SYNTH_NETLIST`` to another netlist to check other results. Work fil
        core, every supply pin connected, the flow's routing layers, the SLVT share of cells and
        the 12 chains traced through the netlist. The routed wires' layers are left to sign-off's
        routing check.
-     - 53% +- 4 utilization, SLVT at most 28%, chain lengths within 5%
+     - 53% +- 0.8 utilization once routed, SLVT at most 28%, chain lengths within 5%
    * - ``scan_shift_sim.py``, ``check-scan-shift``
      - Shifts a random stream through all 12 chains of the database's netlist in Icarus, with
        ``test_mode`` and ``scan_en`` at 1 on a 100 MHz clock, and compares each ``scan_out[i]``

@@ -25,7 +25,7 @@ filled to 53%:
 
 .. math::
 
-   1.6\,H^2 - 6mH + 4m^2 = \frac{1.15\,A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.53}
+   1.6\,H^2 - 6mH + 4m^2 = \frac{1.113\,A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.53}
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ filled to 53%:
      - Value and reason
    * - A\ :sub:`cells`
      - Standard-cell area after synthesis, with the synthesis buffers removed.
-   * - 15% allowance
-     - Repair, port buffers, the clock tree and hold buffers. Runs on this platform grew
-       8 to 24% from the scan netlist to routing, more where timing was missed.
+   * - 11.3% allowance
+     - Repair, port buffers, tie cells, the clock tree and hold buffers, as run R2 measured
+       them from synthesis to the routed block (``FLOW_GROWTH`` in ``mk/flow.mk``).
    * - A\ :sub:`scan`
      - Counted exactly: each DFFHQNx\ *n* becomes SDFHx\ *n* of the same threshold voltage.
    * - A\ :sub:`taps`
@@ -50,7 +50,8 @@ and the macros on the north edge keep their M4 pins on the M4 track pitch (0.048
 rounding moves the utilization by up to 1.6 points. The outline is fixed at RTL freeze by
 setting ``FLOW_FLOOR_HEIGHT`` in ``mk/flow.mk``, and it never grows after that.
 
-A synthesis of the full design (``STREAM_WAYS`` = 8) gave these figures:
+The synthesis at RTL freeze (``STREAM_WAYS`` = 8) gave these figures, and the outline is fixed
+at the height they give (``FLOW_FLOOR_HEIGHT`` = 149.04 um):
 
 .. list-table::
    :header-rows: 1
@@ -59,21 +60,31 @@ A synthesis of the full design (``STREAM_WAYS`` = 8) gave these figures:
    * - Figure
      - Value
    * - Cells, synthesis buffers removed
-     - 73,455 (87,497 with them)
+     - 73,160
    * - Cell area
-     - 9,895.4 um²
+     - 10,095.4 um²
    * - Flops, scan swap
-     - 10,687, +779.1 um²
+     - 10,780, +785.9 um²
    * - H x W
      - 149.04 x 298.08 um
    * - Notch corner
      - (178.85, 74.52) um
+   * - Bounding box
+     - 44,425.8 um²
    * - L (die) area
      - 35,540.7 um²
    * - Core area
      - 33,627.8 um²
+   * - Rows
+     - 2,060
+   * - Taps and end caps
+     - 5,697 cells, 166.1 um²
    * - Planned utilization
-     - 53.4%
+     - 53.0%
+
+The first outline at freeze was one step taller (H = 151.20 um, core 34,637.4 um²), sized with
+a 15% allowance. Run R2 routed and signed off on it at 51.4%, and its cell and tap area
+(12,188.6 um²) with the macros fills the present core to 52.9%.
 
 Macros
 ------
@@ -268,9 +279,10 @@ Checks
      - The die is the L of a box with W = 2H and the notch from (0.6W, 0.5H); the core is the
        same L inset by one margin.
    * - utilization
-     - Cells, taps and macros over the core area, 53% +- 4 points. The tolerance covers the
-       rounding of H (up to 1.6 points) and the tree and hold buffers, which are not yet in at
-       placement (2 to 3 points).
+     - Cells, taps and macros over the core area. A routed database must lie within 0.8 point
+       of 53%, which is what one 2.16 um step of H moves. Before routing the figure may lie
+       lower by the growth allowance on the cells placed so far, since repair, tree and hold
+       buffers are still to come.
    * - notch
      - No cell, row, pin, supply wire or signal wire in the notch, a placement blockage over it
        and an obstruction on every routing and cut layer.
