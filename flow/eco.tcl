@@ -2,6 +2,7 @@
 # One pass a session: the slow corner, then the fast, each writing the database and its parasitics.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 # Clock-pin slew that the typical pass repairs to, below the specification's 60 ps
@@ -9,24 +10,14 @@ set clock_slew_target_ps $::env(ECO_CLOCK_SLEW_PS)
 # Hold slack that the fast pass repairs to, for the block's hold loss in flat timing at the chip
 set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
 
-# Load one corner and the routed database
+# Load one corner, the routed database and the parasitics extracted after the last change
 # The typical pass repairs clock-pin slew, the slow pass setup, slew and capacitance, and the fast
 # pass hold in one mode. With two corners in one session, OpenSTA would give axi_clk the other
-# corner's latency up to its gate.
-define_corners $corner
-foreach lib $::env(BACKEND_[string toupper $corner]_LIBS) {
-  read_liberty -corner $corner $lib
-}
-read_db $::env(BACKEND_INPUT)
-set ::clock_tree_built 1
-read_mode_constraints $mode
-set_parasitics_model
-# As in hold repair, test_mode is freed in shift so that scan_clk reaches the AXI registers and
-# the macros through their clock gates.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -hold -from [get_ports test_mode]
-}
+# corner's latency up to its gate. The kit has one set of extraction rules, so the slow and fast
+# files are the same. In shift, test_mode stays held at 1 as the mode's constraints say, and
+# scan_clk reaches the AXI registers and the macros through the gates' unconditioned arc.
+set spef $::env(ECO_SPEF)
+load_timing $corner $mode $::env(BACKEND_INPUT) $spef
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells $pattern]
 }
@@ -34,14 +25,8 @@ set output $::env(BACKEND_OUTPUT)
 set block [ord::get_db_block]
 file mkdir $::env(BACKEND_DIR)/reports
 
-# Read the parasitics extracted after the last change
-# The kit has one set of extraction rules, so the slow and fast files are the same.
-set spef $::env(ECO_SPEF)
-if {![file exists $spef]} {
-  error "no parasitics at $spef"
-}
-puts "reading $spef"
-read_spef $spef
+# The pass that writes the stage's final database also times it in every mode at SS and FF
+set closing [expr {[file tail $output] eq "final"}]
 
 proc report_slacks {label} {
   puts [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label \
@@ -96,6 +81,9 @@ if {$clean} {
     file copy -force $spef $output.$spef_corner.spef
   }
   puts "nothing to repair, saved $output.odb unchanged"
+  if {$closing} {
+    report_closing $output
+  }
   exit
 }
 
@@ -215,4 +203,7 @@ report_slacks "$mode $corner corner after the ECO"
 if {$corner eq "typical"} {
   puts [format "clock nets with sink pins over %.1f ps after the ECO: %d" $clock_slew_target_ps \
     [dict size [slow_clock_sinks $clock_slew_target_ps]]]
+}
+if {$closing} {
+  report_closing $output
 }

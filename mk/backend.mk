@@ -75,7 +75,7 @@ $(BACKEND_DIR)/hash/finish.sha: FORCE
 	$(call flow_hash,flow/finish.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 $(BACKEND_DIR)/hash/eco.sha: FORCE
-	$(call flow_hash,flow/eco.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS))
+	$(call flow_hash,flow/eco.tcl flow/eco_timing.tcl flow/eco_report.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS))
 
 # Clock tree and setup repair, then hold one mode and corner a session
 # The last pass, at the slow corner, shows what the hold buffers cost setup.
@@ -122,10 +122,10 @@ $(BACKEND_DIR)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
 $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/klayout.lyt
 	$(call backend_gds,$(BACKEND_DIR)/final)
 
-# Picture of the routed layout, signal metal layers only
-$(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds scripts/layout_picture.py
+# Picture of the routed layout, macros outlined and labelled by unit over muted routing
+$(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds scripts/layout_picture.py $(BACKEND_PLATFORM)/lef/fakeregfile_128x64.lef
 	@echo "backend: picture $(notdir $@)"
-	@$(PYTHON_EXE) scripts/layout_picture.py $< $@
+	@$(PYTHON_EXE) scripts/layout_picture.py $< $(BACKEND_PLATFORM)/lef/fakeregfile_128x64.lef $@
 
 # Stream the database before the ECO too, to compare with the final one
 $(BACKEND_DIR)/routed.gds: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/klayout.lyt
