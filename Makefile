@@ -6,6 +6,8 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/buea_pfe.toml
 SIGNOFF_CORES ?= 8
+# --release holds the run to the release bars, with nothing pending
+SIGNOFF_FLAGS ?= --release
 
 -include mk/bench.mk
 -include mk/model.mk
@@ -35,7 +37,8 @@ signoff-early: $(BUILD)/flow/global.odb
 
 ci: signoff-function flow-ci signoff-early
 
-# every stage to GDS and the views, then the whole sign-off and the own checks
+# every stage to GDS and the views, then the whole sign-off, the views' read-back and the own checks
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/buea_pfe
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe
+	$(MAKE) views-check
 	$(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb

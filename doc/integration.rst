@@ -4,64 +4,195 @@ Integration notes
 
 Buea-PFE is one flat, L-shaped block that the chip places once, with the DRAM-cache
 controller in its notch and the flash back end to its west. These notes give what you need
-to place it, connect its clock, reset and power, and use its scan chains and memory BIST.
-Ports and registers are specified in the Buea-PFE interface document.
+to place it, connect its clock, reset and power, close timing at its ports, and use its scan
+chains and memory BIST. Ports and registers are specified in the Buea-PFE interface document.
+
+Every figure below was measured on the final database of run R2 (``build/backend/final.odb``),
+which sign-off passed. A later run moves the figures, so take them from its own views.
 
 Hand-off views
 ==============
 
-The stages after placement write the routed views to ``build/backend/`` (``make finish`` and
-``make views``, described under Clock tree, routing and ECO in the specification). The
-``final`` files are those after the timing ECO.
+``make views`` writes every view from the final database into ``build/backend/handoff/``
+(``$(BUILD)/backend/handoff/`` for another build folder), and ``make views-check`` reads them
+back. The read-back is described under Timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 26 74
 
-   * - View
-     - File
-     - Notes
-   * - Routed layout
-     - ``build/backend/final.gds``
-     - Standard cells as instances, register file macros as black boxes
-   * - Netlist
-     - ``build/backend/final.v``
-     - Routed netlist with scan chains and BIST collars
-   * - Constraints
-     - ``build/backend/views/buea_pfe_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
-     - The files of each mode under ``constraints/``, concatenated in the order given under
-       Timing constraints in the specification
-   * - Abstract
-     - ``build/backend/views/buea_pfe.lef``
-     - Obstructions that form the L, pins in their order on each edge
-   * - Timing models
-     - ``build/backend/views/buea_pfe_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing of the routed block at its ports, one corner each
-   * - Parasitics
-     - ``build/backend/final.slow.spef``, ``final.fast.spef``
-     - One extraction, written for both corners
-   * - Scan chains
-     - ``build/flow/scan_chains.txt`` (``make global``)
-     - The 12 chains, each from ``scan_in[i]`` to ``scan_out[i]``
-   * - Memory BIST
-     - Memory BIST, under Clocks, resets, MBIST and registers in the specification
-     - Macro numbering, groups, algorithm and run length
+   * - File
+     - Contents
+   * - ``buea_pfe.gds``
+     - Routed layout, standard cells as instances. The register-file macros
+       (``fakeregfile_128x64``) have no layout in the kit and are black boxes, so you must
+       merge their layout, or leave them out of DRC and LVS, at the chip.
+   * - ``buea_pfe.v``
+     - Final netlist for timing, without fill and tap cells
+   * - ``buea_pfe.pg.v``
+     - Final netlist for LVS, every cell with its ``VDD`` and ``VSS`` pins
+   * - ``buea_pfe.slow.spef``, ``buea_pfe.fast.spef``
+     - Parasitics of the final database. The kit has one set of extraction rules, so both
+       files hold the same extraction, which is also the one sign-off times.
+   * - ``buea_pfe_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at SS, TT and FF, each written with only its own corner loaded and without
+       port drivers
+   * - ``buea_pfe.lef``
+     - Abstract with the L, the pins and the M9 supply pins
+   * - ``buea_pfe_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - Constraints of each mode, standalone, in ps and fF
+   * - ``buea_pfe_pins.txt``
+     - Every signal pin with its edge, position in the edge's order, layer and centre
+   * - ``buea_pfe_scan.txt``
+     - The 12 scan chains traced from the final netlist
+   * - ``buea_pfe_bist.txt``
+     - The 20 macros by ``BIST_RESULT`` bit, with instance, placed box and orientation
+   * - ``buea_pfe_clock.txt``
+     - Clock arrival at the registers and macros at each corner
+
+Placement
+=========
+
+The block's outline is a W x H box with the upper-right corner cut away. In run R2, W is
+302.4 um and H is 151.2 um, and the notch runs from (181.44, 75.6) to (302.4, 151.2) in
+block coordinates. Place the block in orientation ``R0``, because the pin order below and the
+chip's straps assume it.
 
 The abstract's ``SIZE`` is the bounding box, because the kit's technology file has no
-``OVERLAP`` layer. The notch is the box's upper-right corner, from (0.6W, 0.5H) to (W, H) with
-W and H as given under Outline in the floorplan section. The block puts no cell, pin or wire
-in the notch, and the abstract leaves it free, so the DRAM-cache controller can use all of
-it.
+``OVERLAP`` layer. The L is formed by obstructions instead: every layer that the block uses,
+from the implants to M8, is obstructed over the two rectangles of the L and nowhere in the
+notch, so the DRAM-cache controller can use the whole notch on every layer. M9 and the pad
+layer carry no obstruction, because the block has nothing there except its supply pins.
 
-Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7, within the
-requirements' M1 to M7, and M1 carries only cell pins and rails. M8 and M9 carry only the
-chip's power straps.
+Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the power straps. Do not route chip signals over the block below M9.
+
+Pins
+====
+
+Pins on horizontal edges are on M5 and pins on vertical edges are on M4, each 0.24 um deep and
+0.336 um from the previous one. The order of each edge, bus bits included, is given under Pins
+in the floorplan section of the specification, and ``buea_pfe_pins.txt`` gives every pin's
+centre. In run R2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 10 40
+
+   * - Edge
+     - Layer
+     - Order
+     - Pins
+     - First and last pin (centre, um)
+   * - West
+     - M4
+     - south to north
+     - 95
+     - ``cpl_valid`` (0.12, 21.852), ``pf_page[39]`` (0.12, 53.436)
+   * - South
+     - M5
+     - west to east
+     - 139
+     - ``scan_in[0]`` (106.14, 0.12), ``axi_rdata[31]`` (152.508, 0.12)
+   * - Notch vertical
+     - M4
+     - south to north
+     - 66
+     - ``host_rd_valid`` (181.32, 76.62), ``host_rd_tag[16]`` (181.32, 98.46)
+   * - Notch horizontal
+     - M5
+     - west to east
+     - 43
+     - ``fb_valid`` (182.46, 75.48), ``fb_page[39]`` (196.572, 75.48)
+
+The north and east edges have no pins.
+
+Power
+=====
+
+The block has one supply pair (``VDD`` and ``VSS``) at 0.63 V at the slow corner. Its grid has
+rails on M1 and M2 and straps on M5 to M7, and it draws the chip's straps on M8 and M9 itself.
+The M9 straps are the block's supply pins. Your M9 straps must lie exactly on them, and your
+M8 straps must continue the block's M8 straps at its edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 48
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Strap centres, block coordinates (um)
+   * - M8
+     - horizontal
+     - 1.6
+     - 20
+     - ``VSS`` at y = 12.16 + 20k, ``VDD`` at y = 15.36 + 20k
+   * - M9
+     - vertical
+     - 1.6
+     - 20
+     - ``VSS`` at x = 12.16 + 20k, ``VDD`` at x = 15.36 + 20k
+
+The grid's offset of 10 um counts from the core's lower-left corner, which is inset 2.16 um
+from the outline, so the first ``VSS`` strap is centred 12.16 um from the block origin. The
+straps stop short of the outline and of the notch. Place the block so that its origin
+falls on your strap grid with these offsets.
+
+The static IR drop that sign-off measures is fed at the block's M9 pins and covers the block's
+grid from those pins down to the cells. In run R2 it was 1.0% (6.97 mV) in func, and the
+block's own MBIST check read 1.58% (9.97 mV) on ``VDD`` and 1.54% (9.73 mV) on ``VSS``. The
+drop in your grid and bumps down to the M9 pins adds to these, and the sum must stay within
+the specification's 3% (18.9 mV) per rail. Your share is therefore 3% less the block's figure
+in the same mode, that is 2.0% in func and 1.4% (8.9 mV) in MBIST with run R2's figures. The
+macro power behind these figures rests on the abstract SRAM view and is an estimate.
 
 Clock
 =====
 
-``clk`` enters at the centre of the south edge, and the block's clock tree starts there. In
-functional and MBIST modes it runs at 850 MHz, and in shift at the scan clock of 100 MHz.
+``clk`` is the block's only clock pin, at the centre of the south edge ((135.036, 0.12) in run
+R2). It runs at 850 MHz in func and MBIST and at the 100 MHz scan clock in shift. The block's
+tree starts at the pin. Sign-off drives the pin from a ``BUFx4_ASAP7_75t_L``, so drive it at
+least as strongly.
+
+The port budgets count from the mean clock arrival at the block's registers, so your registers
+that exchange data with the block must be clocked at that arrival. Balance your tree to it,
+treating the ``clk`` pin as a sink with the insertion delay below. The figures count from the
+edge at the ``clk`` pin, and each register counts at the midpoint of its early and late
+arrival. Measured on the final database of run R2 (``buea_pfe_clock.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Sinks (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` registers (10,678), mean
+     - 255.6
+     - 194.2
+     - 159.7
+   * - ``clk`` registers, earliest to latest
+     - 202.5 to 316.5
+     - 154.8 to 238.9
+     - 128.0 to 197.9
+   * - ``axi_clk`` registers (104), mean
+     - 263.0
+     - 198.7
+     - 163.1
+   * - Macro clock pins (40), mean
+     - 198.5
+     - 148.8
+     - 120.8
+   * - Macro clock pins, earliest to latest
+     - 163.8 to 238.8
+     - 121.7 to 181.2
+     - 98.1 to 148.9
+
+The earliest and latest figures include the 5% early and late derates. The macros are clocked
+about 57 ps before the registers at SS on purpose, to spare their inputs hold buffers.
 
 The block makes its AXI4-Lite clock, ``axi_clk``, by dividing ``clk`` by 2, and gives its phase
 on ``axi_clk_phase``. This output is high in each ``clk`` cycle that ends on a rising edge of
@@ -69,56 +200,349 @@ on ``axi_clk_phase``. This output is high in each ``clk`` cycle that ends on a r
 ``clk`` with ``axi_clk_phase`` as its clock enable. A master on the other phase leaves only
 116 ps for every AXI path. The divider runs through reset and is aligned again after every
 release of ``rst_n``, so its phase can change at every reset. Align to ``axi_clk_phase`` after
-each reset, not once. The edges are given under Clocks and Resets in Clocks, resets, MBIST and
-registers in the specification.
+each reset, not once. The edges are given under Clocks in Clocks, resets, MBIST and registers
+in the specification.
 
 Reset
 =====
 
 ``rst_n`` is the block's only reset and resets both clock domains. It is asynchronous at the
-pin and synchronized inside, so you can drive it from any clock. Hold it low for at least the
-minimum length given under Resets in the specification, with ``clk`` running. After reset the
-block clears its memories and holds back prefetches for one ``FILL_TIMEOUT``. Program
-``FILL_TIMEOUT`` for your back end early, since the running hold-off reads it.
+pin and synchronized inside, so you can drive it from any clock. Hold it low for at least
+8 ``clk`` cycles with ``clk`` running, which is the minimum length given under Resets in the
+specification. After reset the block clears its memories for 128 cycles and then holds back
+prefetches for one ``FILL_TIMEOUT``. Program ``FILL_TIMEOUT`` for your back end early, since the
+running hold-off reads it.
 
-Power
-=====
+Timing
+======
 
-The block has one supply pair (VDD, VSS) at 0.63 V at the slow corner. Its grid has rails on
-M1 and M2 and straps on M5 to M7, and it carries the chip's straps on M8 and M9 at their
-20 um pitch, 10 um from the block origin, as
-given under Power grid in the floorplan section of the specification. The M9 straps are the
-block's supply pins. Place the block on your strap grid so that these straps line up with
-yours, and connect your straps to every one of them.
+Constraints
+-----------
 
-.. open: the chip's M9 feed points are not fixed yet. Until they are, sign-off and the MBIST
-   IR check feed the grid at the block's own M9 pins (CHECKS_IR_SOURCES takes the chip's points).
+Each mode's SDC stands alone: it holds the clocks, the case analysis of the test pins, the
+derates, the reset exception, the port drivers and loads and every port budget, with every
+object named, so no other file or variable is needed. It is written by ``write_sdc`` from a
+session on the final database in which the mode's files under ``constraints/`` were read as
+sign-off reads them. Each budget counts from the clock pin of one register (``-reference_pin``),
+the one nearest the registers' mean clock arrival at SS. In a flat chip analysis the budget then
+follows your clock arrival at that register.
 
-The block is flat, so this level takes the whole static IR-drop limit of the specification on
-each rail, measured from its M9 pins. The drop in your own grid above them adds to it and must
-come out of the chip's own share. The specification derives the macro power that the analysis
-counts.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 44 18
+
+   * - Mode
+     - Clocks (ps)
+     - Case analysis
+     - Reference register
+   * - func
+     - ``clk`` 1,176, ``axi_clk`` 2,352
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 0
+     - ``u_intake.filter_page[0][219]`` (``clk``), ``u_regs.w_data[23]`` (``axi_clk``)
+   * - mbist
+     - ``clk`` 1,176, ``axi_clk`` 2,352
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 1
+     - as in func
+   * - shift
+     - ``scan_clk`` 10,000 on the ``clk`` pin
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``u_intake.filter_page[0][219]``
+
+Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5%
+early and late, and the macros by 10%, because their Liberty is a typical view only. The
+figures that involve a macro are therefore estimates. Time with clocks propagated and with
+recovery, removal and clock-gating checks enabled.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, counted from the mean clock arrival at the
+block's registers, with a minimum of 0 ps everywhere. Inputs are driven by a
+``BUFx2_ASAP7_75t_L``, ``clk`` by a ``BUFx4_ASAP7_75t_L``, and every port carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 14 20
+
+   * - Interface
+     - Edge
+     - Direction
+     - Clock
+     - Outside (ps)
+   * - Host reads (``host_rd_valid``, ``_addr``, ``_tag``, ``_hit``)
+     - notch vertical
+     - in
+     - ``clk``
+     - 470
+   * - ``host_rd_ready``
+     - notch vertical
+     - out
+     - ``clk``
+     - 470
+   * - Cache feedback (``fb_*``)
+     - notch horizontal
+     - in
+     - ``clk``
+     - 530
+   * - Fill completions (``cpl_*``)
+     - west
+     - in
+     - ``clk``
+     - 590
+   * - Prefetch requests (``pf_valid``, ``_page``, ``_channel``, ``_priority``)
+     - west
+     - out
+     - ``clk``
+     - 590
+   * - ``pf_ready``
+     - west
+     - in
+     - ``clk``
+     - 590
+   * - AXI4-Lite (``axi_*``)
+     - south
+     - in and out
+     - ``axi_clk``
+     - 1,060
+   * - ``axi_clk_phase``
+     - south
+     - out
+     - ``clk``
+     - 530
+   * - ``bist_start``
+     - south
+     - in
+     - ``clk``
+     - 590
+   * - ``bist_done``, ``bist_fail``
+     - south
+     - out
+     - ``clk``
+     - 590
+   * - ``scan_in``, ``scan_out`` in func and mbist
+     - south
+     - in, out
+     - ``clk``
+     - 590
+   * - Every pin but ``clk`` and ``rst_n`` in shift
+     - all
+     - in and out
+     - ``scan_clk``
+     - 3,000
+
+``rst_n`` has no budget. It is bounded to 400 ps from the pin to the reset synchronizer, and
+its hold and removal are not checked. ``test_mode`` and ``scan_en`` are held by case analysis in
+every mode and ``bist_mode`` in func and mbist, so each must stay static while its mode lasts.
+
+Hold margin
+-----------
+
+The block's last hold repair works to 5 ps of hold slack at FF in func and shift, and run R2
+ended with 5.3 ps at FF in every mode. On this platform a block's hold reads 4 to 6 ps worse in a
+flat chip analysis than alone, and the 5 ps are left for that loss, not for your paths. The
+input budgets have a minimum of 0 ps, so your data into the block must not change before your
+clock edge at the reference register.
+
+Parasitics and read-back
+------------------------
+
+Time the block with ``buea_pfe.slow.spef`` at SS and ``buea_pfe.fast.spef`` at FF (either at
+TT). They hold the extraction that sign-off made and timed, since sign-off's own SS, TT and FF
+files are identical to them apart from the date line.
+
+``make views-check`` (``scripts/handoff_readback.py``) reads the abstract, the three Liberty
+views and the netlist together in one OpenROAD session and checks that pins, directions, the
+notch and the pin list agree. It links the netlist with supply pins in a second session. It
+then times each mode at SS and FF in OpenSTA from the standalone SDC, the kit's and the
+macro's Liberty, the netlist and the SPEF, and compares the worst slacks with those of the
+sign-off run that judged the same database. Any difference over 2 ps fails, as does a
+missing view, a read error, a warning while reading the SDC or the SPEF, or a loaded driver
+without parasitics. For run R2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Sign-off setup (ps)
+     - Hold (ps)
+     - Sign-off hold (ps)
+   * - func
+     - SS
+     - 3.0
+     - 3.0
+     - 18.4
+     - 18.4
+   * - func
+     - FF
+     - 329.9
+     - 328.7
+     - 5.3
+     - 5.3
+   * - shift
+     - SS
+     - 363.6
+     - 363.6
+     - 18.4
+     - 18.6
+   * - shift
+     - FF
+     - 381.4
+     - 381.4
+     - 5.3
+     - 5.3
+   * - mbist
+     - SS
+     - 3.0
+     - 3.0
+     - 18.4
+     - 18.4
+   * - mbist
+     - FF
+     - 329.9
+     - 328.7
+     - 5.3
+     - 5.3
+
+The FF setup figure in func and mbist ends at ``pf_ready``, a port budget. Its reference
+register was picked at SS, and at FF it sits 1.2 ps off the mean arrival from which sign-off
+counts there.
 
 Scan
 ====
 
-The block has 12 scan chains of nearly equal length (within 5%), from ``scan_in[i]`` to
-``scan_out[i]``. To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``clk`` at up to
-100 MHz. ``test_mode`` holds every clock gate open, including the one that makes ``axi_clk``,
-so every flop shifts on ``clk``. Each scan flop inverts from its scan input to its output,
-and the chain description gives the polarity of every flop relative to ``scan_in``. The two
-reset-synchronizer flops are not on any chain. In functional use, tie ``test_mode`` and
-``scan_en`` to 0.
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To shift, hold
+``test_mode`` and ``scan_en`` at 1 and clock ``clk`` at up to 100 MHz, driving ``scan_in`` and
+strobing ``scan_out`` within 3 ns of each rising edge. ``test_mode`` holds every clock gate
+open, including the one that makes ``axi_clk`` and those of the macros, so every flop shifts
+on ``clk``. The two reset-synchronizer flops are on no chain. In functional use, tie
+``test_mode`` and ``scan_en`` to 0.
+
+Every scan flop (SDFH) stores its scan input and drives only ``QN``, so each flop inverts the
+stream once, and no inverter stands between the flops. A bit shifted into ``scan_in[i]`` is
+therefore held inverted by every other flop, and it leaves ``scan_out[i]`` after as many
+cycles as the chain has flops, inverted when that number is odd. In run R2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chains
+     - Flops
+     - ``scan_out`` against the bit shifted in
+   * - 0, 1, 3, 4, 6, 7, 9, 10
+     - 898
+     - equal
+   * - 2, 5, 8, 11
+     - 899
+     - inverted
+
+``buea_pfe_scan.txt`` gives each chain's length and output parity, then one line a flop in
+shift order from ``scan_in``: chain, position, instance, cell, whether the flop holds the
+inverse of the bit shifted in, and its placement.
 
 Memory BIST
 ===========
 
-Set ``bist_mode`` to 1 before you release reset and, once the init walk has ended, raise
-``bist_start``. ``bist_done`` rises at the end of the run, and ``bist_fail`` then says whether
-any of the 20 macros failed. ``BIST_RESULT`` gives each macro's result. Memory BIST, under
-Clocks, resets, MBIST and registers in the specification, gives the whole sequence, including
-the reset that you need to leave MBIST. While ``bist_mode`` is 1 the block takes no host read
-and sends no prefetch.
+MBIST runs March C- with solid backgrounds on the 20 register-file macros from one
+controller, in two groups of ten, group A and then group B. The idle group's macro clocks stay
+gated. Each word sees ten operations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Element
+     - Order
+     - Operations
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - down
+     - read 0
+
+A run takes 2,565 ``clk`` cycles (128 words x 10 operations a group, with one cycle to clear the
+flags, one after each group and two to collect them), well under the specification's 20,000.
+
+Run it over the pins:
+
+#. Hold ``bist_mode`` at 1 before ``rst_n`` rises and keep it there. The block then takes no
+   host read and sends no prefetch. The AXI4-Lite slave keeps working.
+#. After reset, wait for the init walk to end (edge 135 after ``rst_n`` rises), then raise
+   ``bist_start``. A rising edge seen earlier, or after ``bist_done``, is ignored.
+#. ``bist_done`` rises on the 2,566th ``clk`` edge after the edge that first samples
+   ``bist_start`` high and stays high until reset. While it is high, ``bist_fail`` is 1 when any
+   macro failed.
+#. Set ``bist_mode`` to 0 and reset the block to leave MBIST. The reset clears the results, so
+   read them first.
+
+Over AXI4-Lite, poll ``STATUS`` instead of watching the pins, and read the result of each
+macro. The run itself can be started only by ``bist_start``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Address
+     - Register
+     - Fields used for MBIST
+   * - 0x008
+     - ``STATUS``
+     - [0] ``INIT_DONE`` (raise ``bist_start`` after it), [2] ``BIST_DONE``, [3] ``BIST_FAIL``,
+       [4] ``BIST_MODE``
+   * - 0x010
+     - ``BIST_RESULT``
+     - [19:0] sticky fail flag of each macro
+   * - 0x014
+     - ``BIST_CYCLES``
+     - [19:0] cycles of the last run
+
+``BIST_RESULT`` numbers the macros by their instance paths. ``buea_pfe_bist.txt`` lists the
+20 macros of the final database by bit, with group, instance, placed box and orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 12 12
+
+   * - Bit
+     - Macro
+     - Group
+     - Row
+   * - 2\ *w*, *w* = 0 to 4
+     - stream way *w*, tag macro (``u_stream.g_way[w].u_tag.u_macro``)
+     - A
+     - north (*w* < 4), south (*w* = 4)
+   * - 2\ *w* + 1, *w* = 0 to 4
+     - stream way *w*, statistics macro (``u_stream.g_way[w].u_stat.u_macro``)
+     - A
+     - north (*w* < 4), south (*w* = 4)
+   * - 2\ *w*, 2\ *w* + 1, *w* = 5 to 7
+     - stream way *w*, tag and statistics macros
+     - B
+     - south
+   * - 16 + *d*, *d* = 0 to 3
+     - dedupe way *d* (``u_dedupe.g_way[d].u_ram.u_macro``)
+     - B
+     - south
+
+Tag macros and dedupe ways 0 and 2 are placed ``MY``, the others ``R0``. Stream ways 0 to 3
+stand on the north edge of the upper arm, way 0 nearest the notch, and ways 4 to 7 and the
+dedupe ways on the south edge of the lower arm.
 
 Flash back end and DRAM-cache controller
 ========================================
@@ -128,11 +552,3 @@ conditions given under Conditions on the flash back end in the specification: a 
 latency within the programmed ``FILL_TIMEOUT``, the merge of a request for a page already being
 fetched into that fill, and a demand fill that reaches the back end no later than the block
 takes its host read. Check each of them at the chip level.
-
-Port budgets
-============
-
-Every input and output budget, and the clock that it refers to, is given under Timing
-constraints in the specification, and the block's SDC files carry them. They assume that the
-DRAM-cache controller abuts the notch edges and that the flash back end is far to the west.
-Keep the paths that you build to each edge within these budgets.

@@ -149,7 +149,7 @@ name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
 # power on the bench's workload run (+test=workload)
-# Feed points on the M9 straps (power.sources) follow once the grid and the chip's bump map are fixed.
+# The IR run feeds each supply at the block's own M9 pins, where the chip's straps connect.
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
