@@ -174,8 +174,42 @@ dict for {name net} $touched {
 puts "ECO touched [dict size $touched] nets"
 
 # Route the touched nets
+# A pin beside a new cell can lose every access point to the old wires of a net that was not
+# touched, and the router then stops (DRT-1231). Tear up the nets on such pins as well and
+# route again, at most three times.
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/reports/congestion_eco_$corner.rpt
-detailed_route -output_drc $::env(BACKEND_DIR)/reports/eco_drc_$corner.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(BACKEND_DIR)/reports/eco_drc_$corner.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$round > 3 || [llength $blocked] == 0} {
+    error "detailed routing failed: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin_name} $blocked {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the blocked pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+    puts "route round $round: pin $pin_name without access, net [$net getName] torn up"
+  }
+  global_route -end_incremental
+}
 
 # Fill the rows again
 set fillers {}

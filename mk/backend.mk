@@ -130,3 +130,13 @@ $(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.gds scripts/layout_picture.py $(B
 # Stream the database before the ECO too, to compare with the final one
 $(BACKEND_DIR)/routed.gds: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/klayout.lyt
 	$(call backend_gds,$(BACKEND_DIR)/routed)
+
+# Ten worst setup endpoints at the slow corner in func, with unit and logic depth
+.PHONY: report-endpoints
+report-endpoints:
+	@test -s $(BACKEND_DIR)/final.odb || { echo "report-endpoints: no $(BACKEND_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(BACKEND_DIR)/reports
+	@$(BACKEND_ENV) FLOW_THREADS=2 ENDPOINTS_DB=$(BACKEND_DIR)/final.odb ENDPOINTS_SPEF=$(BACKEND_DIR)/final.slow.spef \
+	  openroad -no_init -threads 2 -exit flow/report_endpoints.tcl > $(BACKEND_DIR)/logs/report_endpoints.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/logs/report_endpoints.log; exit 1; }
+	@sed -n '/^rank/,$$p' $(BACKEND_DIR)/logs/report_endpoints.log | tee $(BACKEND_DIR)/reports/endpoints.txt

@@ -22,14 +22,15 @@ stages from any placement.
      - ``global_route.odb``, then ``route.odb``: global route, repair, antennas, detailed route
    * - ``finish``
      - ``flow/finish.tcl``
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.slow.spef``, ``final.fast.spef``,
-       ``final.lef``, ``final.gds`` and a picture ``final.png``
-   * - ``views``
-     - ``flow/views.tcl``
-     - ``views/buea_pfe_{slow,typical,fast}.lib`` and the constraints of each mode
+     - ``routed.odb``, ``routed.def``, ``routed.v``, ``routed.slow.spef``, ``routed.fast.spef``
    * - ``eco``
      - ``flow/eco.tcl``
-     - ``final_eco.odb`` and ``final_eco.gds``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.slow.spef``, ``final.fast.spef``, then
+       ``final.gds`` and the picture ``final.png``
+   * - ``views``
+     - ``flow/views*.tcl``
+     - ``handoff/``: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode,
+       pin list, chain and BIST descriptions, from ``final.odb`` (see the integration notes)
 
 Every session loads exactly one corner: the slow one (SS) to build the tree and repair setup and
 slew, the fast one (FF) to repair hold. With both loaded, OpenSTA gives ``axi_clk`` the other
@@ -196,8 +197,8 @@ extraction rules.
 The GDS is streamed by KLayout with the platform's layer map, and the standard cells stay
 instances. The register file macros have no layout and stay black boxes.
 
-The abstract (``views/buea_pfe.lef``) comes from ``write_abstract_lef`` on the routed database;
-the ECO changes no pin and no obstruction. OpenROAD writes the bounding box
+The hand-off abstract (``handoff/buea_pfe.lef``) comes from ``write_abstract_lef`` on the final
+database, with the supply pins on the M9 straps. OpenROAD writes the bounding box
 as ``SIZE`` and covers the notch with the floorplan's obstructions there. The stage drops those
 rectangles and clips the ones that reach into the notch, so the obstructions form the L and the
 notch is free for the chip's routing. The kit's technology file has no ``OVERLAP`` layer, so

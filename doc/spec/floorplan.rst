@@ -187,7 +187,8 @@ routed on M2 to M7 only, so M8 and M9 carry nothing but supply straps.
    * - M8, M9
      - 1.6
      - 20
-     - The chip's straps, 10 um from the block origin and every 20 um after it
+     - The chip's straps, 10 um from the core's lower-left corner (12.16 um from the block
+       origin) and every 20 um after it
 
 The chip places the block on its 20 um strap grid and feeds it on M9. The vias between M6 and
 M7 are set 0.078 um apart and those between M8 and M9 0.114 um apart, because the platform's
