@@ -1892,6 +1892,9 @@ module buea_pfe_tb;
     logic [39:0] base = 40'h00_5000_0055;
     int          spread[6] = '{0, 1, 3, 7, 12, 18};
     logic [31:0] marks;
+    logic [39:0] released = 40'h00_5200_0055;
+    logic [31:0] drops;
+    longint      marked_at;
     note("directed demand records");
     backend.demand_latency_min = 80;
     backend.demand_latency_max = 80;
@@ -1911,11 +1914,28 @@ module buea_pfe_tb;
 
     // A record to the full set marks it.
     host_read(line_of(base + 40'(spread[5]) * 40'd128, 0), 1'b0);
+    marked_at = edge_index;
     idle(20);
     expect_register(REG_DEMAND_RECORDS, 32'd6);
     expect_register(REG_UNTRACKED_MARKS, 32'd1);
     backend.demand_latency_min = backend.latency_min;
     backend.demand_latency_max = backend.latency_max;
+
+    // The completion of the marking page releases the mark well before the mark times out, so
+    // a stream's first candidate into the set leaves. The set's other fills are complete by then.
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+    while (edge_index < marked_at + 930)
+      @(negedge clk);
+    for (int k = 0; k < 3; k++) begin
+      host_read(line_of(released + 40'(k) - 40'd3, 0), 1'b1);
+      idle(3);
+    end
+    idle(12);
+    if (edge_index > marked_at + 1024)
+      fail($sformatf("marks: candidate %0d cycles after the mark, past the fill timeout", edge_index - marked_at));
+    if (!sent_count.exists(released))
+      fail($sformatf("marks: no prefetch of %h after the completion that released its set's mark", released));
+    expect_change(REG_DEDUPE_DROPS, drops, 0, "marks: candidate after the release");
   endtask
 
   // A record checked behind others finds its set full once it is the oldest, and marks the set.
@@ -1946,6 +1966,18 @@ module buea_pfe_tb;
     idle(30);
     expect_register(REG_FB_RECEIVED, 32'd20);
     expect_register(REG_FB_DROPPED, 32'd4);
+
+    // Take all 16 slots with new regions, then report each region again. Every repeat must
+    // find its own slot. Bit 4 of each region is set and the others differ.
+    for (int r = 0; r < 16; r++)
+      send_feedback(40'h00_6100_0100 + 40'(r) * 40'h200, FB_USED);
+    idle(30);
+    expect_register(REG_FB_DROPPED, 32'd20);
+    for (int r = 0; r < 16; r++)
+      send_feedback(40'h00_6100_0100 + 40'(r) * 40'h200, FB_UNUSED);
+    idle(30);
+    expect_register(REG_FB_RECEIVED, 32'd52);
+    expect_register(REG_FB_DROPPED, 32'd20);
   endtask
 
   // stride history: each pair of the four held pages, across a 2048-page boundary both ways
@@ -2250,6 +2282,20 @@ module buea_pfe_tb;
     end
     if (latency != target)
       fail($sformatf("channel 0 average stayed at %0d, not steered to %0d", latency, target));
+
+    // A sample from the average up to 7 above it must leave the average where it is.
+    sample = latency + lag_high;
+    low = latency;
+    high = latency + (lag_high - lag_low) / 8;
+    backend.demand_latency_min = sample;
+    backend.demand_latency_max = sample;
+    host_read(line_of(40'h00_7F00_8000, 0), 1'b0);
+    settle(sample + 400);
+    axi_read_value(REG_CHAN_LATENCY, value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("channel 0 moved from %0d to %0d on a fill of %0d cycles, lag %0d to %0d", latency, value, sample,
+                     lag_low, lag_high));
+    latency = int'(value);
     backend.demand_latency_min = backend.latency_min;
     backend.demand_latency_max = backend.latency_max;
   endtask
@@ -2265,6 +2311,23 @@ module buea_pfe_tb;
     logic [39:0] want;
     longint      start;
     bit          taken_edges[int];
+    logic [31:0] other;
+
+    // Give channel 10 an average of 1,024 to 2,047 first. The rungs below take channel 0's
+    // figure alone, so its bit 10 must not reach them.
+    axi_read_value(REG_CHAN_LATENCY + 12'd40, other);
+    for (int n = 0; n < 8 && other[31:10] != 22'd1; n++) begin
+      backend.demand_latency_min = other < 1024 ? 3800 : 1100;
+      backend.demand_latency_max = backend.demand_latency_min;
+      host_read(line_of(40'h00_7F80_000A + 40'(n) * 40'h1010, 0), 1'b0);
+      settle(4200);
+      axi_read_value(REG_CHAN_LATENCY + 12'd40, other);
+    end
+    if (other[31:10] != 22'd1)
+      fail($sformatf("channel 10 average at %0d, not between 1024 and 2047", other));
+    note($sformatf("channel 10 at %0d", other));
+    backend.demand_latency_min = backend.latency_min;
+    backend.demand_latency_max = backend.latency_max;
     steer_latency(latency);
     note($sformatf("directed distances at a channel latency of %0d", latency));
 
@@ -2468,6 +2531,51 @@ module buea_pfe_tb;
     expect_change(REG_SCRUBBED, scrubbed, 1, "busy scrub: lost fill after the stream");
   endtask
 
+  // The intake filter holds the last 64 recorded pages. Misses on 64 new pages are each
+  // recorded once, and misses on the same pages again before any fill completes are not.
+  task automatic directed_filter();
+    logic [39:0] base = 40'h00_7800_0000;
+    logic [31:0] records;
+    note("directed intake filter");
+    settle(2000);
+    backend.demand_latency_min = 400;
+    backend.demand_latency_max = 400;
+    axi_read_value(REG_DEMAND_RECORDS, records);
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 64; k++)
+        host_read(line_of(base + 40'(k) * 40'h1_0001, pass + 1), 1'b0);
+    idle(8);
+    expect_change(REG_DEMAND_RECORDS, records, 64, "filter: two misses on each of 64 pages");
+    backend.demand_latency_min = backend.latency_min;
+    backend.demand_latency_max = backend.latency_max;
+    settle(1500);
+  endtask
+
+  // A stream of stride -1 crosses a boundary of 2^18 pages, where the candidate adder borrows
+  // from the upper page bits. Every prefetch must lie just below the stream's reads.
+  task automatic directed_descending();
+    logic [39:0] boundary = 40'h00_7A04_0000;
+    int          first;
+    int          below = 0;
+    note("directed descending stream across a 2^18-page boundary");
+    settle(2000);
+    first = sent_order.size();
+    for (int k = 3; k >= -3; k--) begin
+      host_read(line_of(boundary + 40'(k), 0), 1'b1);
+      idle(7);
+    end
+    idle(30);
+    for (int i = first; i < sent_order.size(); i++) begin
+      if (sent_order[i] > boundary + 40'd3 || sent_order[i] + 40'd40 < boundary)
+        fail($sformatf("descending: prefetch of %h from reads of %h down to %h", sent_order[i], boundary + 40'd3,
+                       boundary - 40'd3));
+      below += sent_order[i] < boundary;
+    end
+    if (below == 0)
+      fail("descending: no prefetch below the boundary");
+    settle(1500);
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -2491,7 +2599,9 @@ module buea_pfe_tb;
     directed_latency();
     directed_scrub_revisit();
     directed_short_fills();
+    directed_filter();
     directed_last_entry();
+    directed_descending();
     directed_busy_scrub();
 
     // longer fills allowed, so completions can wait out the distance streams

@@ -1,0 +1,258 @@
+Mutants on two further draws
+============================
+
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in control logic,
+from a seed that is 0 unless ``--seed`` names another. On the bench of commit ``3531bce`` the
+default draw caught 28 of 30 and 19 of 20. To see how far that figure rests on the draw, two
+other seeds, 3 and 17, were run on the frozen RTL and on that same bench, before any bench
+change::
+
+  signoff run signoff/buea_pfe.toml --only mutants --seed 3 --out build/mutants-seed3 -j 3
+  signoff run signoff/buea_pfe.toml --only mutants --seed 17 --out build/mutants-seed17 -j 3
+
+Draws on the bench of 3531bce
+-----------------------------
+
+Seed 3 missed both bars. Of its 30 mutants over all modules 18 were caught, and of its 20 in
+control logic 12, with 4 and 1 more proved equivalent and replaced::
+
+  fail all: 60 % (at least 85), 18 of 30 caught (4 others proved equivalent)
+  fail control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent)
+
+Seed 17 missed the bar over all modules and met the control bar, which ``report.json`` gives as
+80% (16 of 20 caught, 1 more proved equivalent)::
+
+  fail all: 66.667 % (at least 85), 20 of 30 caught (1 others proved equivalent)
+
+The default draw's figure is therefore better than either further draw. Most of the 34 survivors sit in
+the dedupe table's idle-slot work, the mark list, the feedback table's neighbour regions and the
+stride history, where the bench's runs reach the rule but not the one bit or cycle that the
+mutant changes.
+
+New directed checks
+-------------------
+
+Six checks were added to ``+test=directed``, each written from a rule of the specification and
+checked at the ports and registers. No RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Check
+     - Rule and what is compared
+     - Kills
+   * - Intake filter
+     - Misses on 64 new pages, then on the same 64 pages before any fill completes, raise
+       ``DEMAND_RECORDS`` by exactly 64 (the 64-entry filter of recorded pages)
+     - 3: 0, 17: 30, 101
+   * - Mark release
+     - The completion of the page that marked a set releases the mark, so a stream's first
+       candidate into that set, within ``FILL_TIMEOUT`` of the mark, leaves on ``pf_*`` and
+       ``DEDUPE_DROPS`` does not move
+     - 3: 5, 0: 92
+   * - Feedback repeats
+     - 16 new regions with region bit 4 set take the 16 slots (16 drops), and a second report on
+       each finds its slot: ``FB_RECEIVED`` 52, ``FB_DROPPED`` unchanged at 20
+     - 3: 31
+   * - Latency hold
+     - A fill whose sample lies 0 to 7 cycles above channel 0's average leaves
+       ``CHAN_LATENCY[0]`` unchanged (avg + trunc((s - avg) / 8))
+     - 3: 2
+   * - Channel 10 apart
+     - Channel 10's average is moved into 1,024 to 2,047 before the distance rungs are
+       checked on channel 0, so no bit of another channel may reach channel 0's figure
+     - 3: 8
+   * - Descending stream
+     - A stride -1 stream crosses a boundary of 2^18 pages, where the candidate adder borrows
+       from the upper page bits, and every prefetch lies within 40 pages below the reads
+     - 3: 15
+
+The 12 bench runs pass on the RTL with the new checks (``+test=directed`` runs 54 us of
+simulated time in 1.1 s), also from three random starts of Verilator.
+
+Draws after the new checks
+--------------------------
+
+Each draw was run again with its own output folder::
+
+  signoff run signoff/buea_pfe.toml --only mutants --seed 3 --out build/mutants-seed3-after -j 3
+  signoff run signoff/buea_pfe.toml --only mutants --seed 17 --out build/mutants-seed17-after -j 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before
+     - All modules, after
+     - Control, before
+     - Control, after
+   * - seed 3
+     - 18 of 30
+     - 23 of 30
+     - 12 of 20
+     - 12 of 20
+   * - seed 17
+     - 20 of 30
+     - 21 of 30
+     - 16 of 20
+     - 17 of 20
+   * - bar
+     - 26 of 30
+     -
+     - 14 of 20
+     -
+
+All eight targeted mutants were caught by ``test=directed``. In seed 3 the figure rose by five,
+not six, because mutant 29 (bit 1 of a demand record's age increment stuck at 1) was proved
+equivalent in the first run and stayed undecided within the proof's time in the second, so it
+now counts as a survivor and the replacement drawn for it (33, caught) dropped out. Both draws
+still miss the 26-of-30 bar, and seed 3 misses the control bar.
+
+Survivors
+---------
+
+Draw 0 is the default seed, whose three survivors on commit ``3531bce`` are listed first. The
+change is given in short. Sign-off's own wording for each mutant is in ``mutants/mutants.csv`` of
+each run's output folder.
+
+"Equivalent, argued" means that reading the RTL shows no change at the ports or registers. None of
+these arguments is proved. "Open" means that the change can be seen at the ports, and no test
+reaches it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Draw, number
+     - Place and change
+     - Verdict
+   * - 0: 3
+     - ``pfe_mbist.sv:187``: MBIST read enable of way 0's statistics macro stuck at 1
+     - Equivalent, argued: the extra reads fall in write cycles and after the last read, and no
+       compare or functional read uses their data
+   * - 0: 12
+     - ``pfe_dedupe_demand_queue.sv:132``: reset value of the demand queue's tail pointer, bit 3
+     - Equivalent, argued: the pointers line up two cycles after reset, and no record arrives
+       during the 128-cycle init walk
+   * - 0: 92
+     - ``pfe_dedupe_marks.sv:157``: ``mark_valid`` stuck at 1 in the mark-list write (named as the page written without its
+       valid bit)
+     - Killed (mark release): the candidate after the release was dropped. The mutated
+       condition most likely enables the entry's valid bit as well, which was not traced
+   * - 3: 0, 17: 30, 17: 101
+     - ``pfe_intake.sv:90, 112, 100``: intake filter entry 58 never matches, entry 22 cleared in every cycle, two slots
+       written at once after reset
+     - Killed (intake filter)
+   * - 3: 2
+     - ``pfe_latency_monitor.sv:33``: bit 5 of the latency monitor's sum for a sample not below the average
+     - Killed (latency hold)
+   * - 3: 5
+     - ``pfe_dedupe_table.sv:653``: mark-list entry 0 never matches its page
+     - Killed (mark release)
+   * - 3: 8
+     - ``pfe_distance_ctrl.sv:59``: bit 10 of channel 10's average always in the distance scan
+     - Killed (channel 10 apart)
+   * - 3: 15
+     - ``pfe_stream_candidate.sv:67``: page bit 32 inverted in the candidate's upper borrow
+     - Killed (descending stream)
+   * - 3: 31
+     - ``pfe_feedback_table.sv:67``: region bit 4 of a feedback entry read as 0 in the hit compare
+     - Killed (feedback repeats)
+   * - 3: 4
+     - ``pfe_carry_table.sv:95``: carry entry 8 masked in the cycle-1 compare against a write of another key
+     - Open
+   * - 3: 6, 17: 10
+     - ``pfe_stride_history.sv:39, 41``: compare of the stride history against the read one cycle ahead, page bit 25 and bit 17
+       of the upper sum
+     - Open
+   * - 3: 12
+     - ``pfe_dedupe_demand_queue.sv:152``: demand-record ages held at 0 outside reset, so every waiting record counts as just
+       arrived
+     - Open: a completion that meets a record waiting two or more cycles would keep it
+   * - 3: 19
+     - ``pfe_mbist.sv:215``: bit 12 of ``BIST_CYCLES`` stuck at 0
+     - Equivalent, argued: a run counts 2,565 cycles, below 4,096, and every reset clears it
+   * - 3: 21
+     - ``pfe_clock_gate.sv:10``: read clock gate of way 6's tag macro always enabled
+     - Equivalent, argued: the macro's read enable still selects the reads, and only clock
+       power changes
+   * - 3: 22
+     - ``pfe_stream_way.sv:39``: bit 4 of way 4's age lost
+     - Open: a way 4 aged 64 to 79 cycles would fall into the young class
+   * - 3: 29
+     - ``pfe_dedupe_demand_queue.sv``: bit 1 of a demand record's age increment stuck at 1
+     - Proved equivalent in the first run, undecided in the second
+   * - 3: 94
+     - ``pfe_feedback_table.sv:153``: feedback slot 8 keeps its old used count when refilled
+     - Open: seen only through a cut-back on that slot
+   * - 3: 96
+     - ``pfe_issue_queue.sv:73``: issue-queue search ignores the entry count
+     - Equivalent, argued: entries outside the queue's window are never valid
+   * - 3: 97
+     - ``pfe_dedupe_marks.sv:49``: set of an arriving record always seen as marked
+     - Open: its page is then never listed, so its completion cannot release the mark
+   * - 3: 99
+     - ``pfe_stream_update.sv:222``: ``stride != 0`` stuck at 1 in the candidate condition
+     - Equivalent, argued: every class that gives a candidate has a nonzero new stride
+   * - 3: 102
+     - ``pfe_dedupe_table.sv:654``: index compare stuck at 1 in a mark-list release by an idle-slot check
+     - Equivalent, argued: two valid list entries never hold one page
+   * - 3: 106
+     - ``pfe_stream_table.sv:320``: stream-side forward of the newest update to the same set disabled
+     - Open
+   * - 3: 107
+     - ``pfe_dedupe_table.sv:704``: ``overflow`` never raised
+     - Open: a record that finds the queue full behind a head waiting for a write port is
+       dropped without marking its set
+   * - 3: 109, 17: 9
+     - ``pfe_sram_128x64.sv:31``: read enable of dedupe way 2 (way 3) stuck at 1
+     - Equivalent, argued: D1 uses read data only after a lookup, whose cycle reads anyway
+   * - 17: 13
+     - ``pfe_dedupe_marks.sv:116``: mark-list age starts one lower
+     - Open: moves the one-cycle boundary between a record and its completion
+   * - 17: 15
+     - ``pfe_stream_pkg.sv:66``: bit 12 of the next-page compare in the stream forward
+     - Open
+   * - 17: 20
+     - ``pfe_clock_gate.sv:10``: write clock gate of way 6's tag macro on the inverted clock
+     - Equivalent, argued: the write lands half a cycle early, seen only by a read of that row
+       on the same edge, which the design never uses
+   * - 17: 21
+     - ``pfe_dedupe_timers.sv:36``: scrub epoch one cycle longer
+     - Open: the scrub would come up to 9 cycles after the specification's latest time
+   * - 17: 24, 17: 93
+     - ``pfe_feedback_table.sv:84, 110``: region match with a neighbour region (bit 16), take mask of one neighbour offset held
+       at 0
+     - Open: needs reports on regions beside the read's own
+   * - 17: 27
+     - ``pfe_distance_ctrl.sv:206``: distance clamp to 1 lost when the cut-back shifts the rung to 0
+     - Open: needs a cut-back on a stream at rung 1
+   * - 17: 29
+     - ``pfe_issue_queue.sv``: issue-queue page reset written to another slot
+     - Equivalent, argued: a queued page is read only under its valid bit
+   * - 17: 96, 17: 99
+     - ``pfe_dedupe_table.sv:311, 310``: order of the idle-slot work (revisit, list check, record check)
+     - Open
+
+Default draw after the new checks
+---------------------------------
+
+The function checks were then run once on the new bench::
+
+  signoff run signoff/buea_pfe.toml --only lock,design,bench,coverage,mutants --out build/function-check -j 3
+
+All five checks passed (``SIGNOFF PARTIAL``, since the other checks were left out). The 12 bench
+runs pass in 1.2 s of simulation together. Coverage is 99.87% of lines (1,524 of 1,526) and
+98.47% of branches (514 of 522), as before. The default draw now catches 28 of 30 and 20 of 20,
+each with one more mutant proved equivalent. The mark-list mutant (92) is caught by the mark
+release check, and the two survivors are 3 and 12 of the table above.
+
+Not checked
+-----------
+
+The new checks pass on the synthesized and the routed netlist of run R2 as well (sign-off
+``gatesim``, 24 of 24, recorded with the netlist MBIST run). The open survivors above have no test
+yet, and neither further draw meets the bar over all modules. The arguments for the equivalent
+survivors are not proved. The one made for the default draw's mark-list mutant before these
+checks was wrong, since the mark release check catches it at the ports.
