@@ -9,6 +9,9 @@ set mode $::env(ECO_MODE)
 set clock_slew_target_ps $::env(ECO_CLOCK_SLEW_PS)
 # Hold slack that the fast pass repairs to, for the block's hold loss in flat timing at the chip
 set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+# Repair aims 1 ps above the margin, since new hold buffers are timed on estimated wires and in
+# run R3 the routed slack came out 0.1 ps under the margin (shift at FF, +4.87 ps).
+set hold_guard_ps 1.0
 
 # Load one corner, the routed database and the parasitics extracted after the last change
 # The typical pass repairs clock-pin slew, the slow pass setup, slew and capacitance, and the fast
@@ -133,7 +136,7 @@ if {$corner eq "typical"} {
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 } else {
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+  repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_guard_ps}] -max_buffer_percent 5
 }
 
 # Legalize only new and resized cells
@@ -166,6 +169,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Add the nets on pins that had no access point in an earlier attempt of this pass
+set blocked_file $output.blocked
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+  file delete $blocked_file
+} else {
+  set channel [open $blocked_file]
+  foreach pin_name [split [string trim [read $channel]] \n] {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the blocked pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    dict set touched [$net getName] $net
+    puts "attempt $attempt: net [$net getName] of $pin_name torn up as well"
+  }
+  close $channel
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -174,41 +201,28 @@ dict for {name net} $touched {
 puts "ECO touched [dict size $touched] nets"
 
 # Route the touched nets
-# A pin beside a new cell can lose every access point to the old wires of a net that was not
-# touched, and the router then stops (DRT-1231). Tear up the nets on such pins as well and
-# route again, at most three times.
+# A pin near an edit can lose every access point to the old wires of a net that was not torn
+# up, and the router then stops (DRT-1231) with the routing of the whole block lost. The pass
+# then notes such pins and runs again from its input in a fresh session, tearing up their nets
+# too, at most three times.
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/reports/congestion_eco_$corner.rpt
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(BACKEND_DIR)/reports/eco_drc_$corner.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$round > 3 || [llength $blocked] == 0} {
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(BACKEND_DIR)/reports/eco_drc_$corner.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set blocked [lmap {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin_name}]
+  if {$attempt >= 3 || [llength $blocked] == 0} {
     error "detailed routing failed: $message"
   }
-  global_route -start_incremental
-  foreach {line pin_name} $blocked {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "no instance for the blocked pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-    puts "route round $round: pin $pin_name without access, net [$net getName] torn up"
-  }
-  global_route -end_incremental
+  set channel [open $blocked_file a]
+  puts $channel [join $blocked \n]
+  close $channel
+  puts "attempt $attempt: [llength $blocked] pins without an access point ([join $blocked {, }]), running the pass again"
+  set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+  exec openroad -no_init -threads $thread_count -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # Fill the rows again
