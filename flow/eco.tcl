@@ -203,7 +203,7 @@ puts "ECO touched [dict size $touched] nets"
 # Route the touched nets
 # A pin near an edit can lose every access point to the old wires of a net that was not torn
 # up, and the router then stops (DRT-1231) with the routing of the whole block lost. The pass
-# then notes such pins and runs again from its input in a fresh session, tearing up their nets
+# then notes such pins and ends, and make runs it again from its input with their nets torn up
 # too, at most three times.
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/reports/congestion_eco_$corner.rpt
 utl::teeStringBegin
@@ -219,10 +219,8 @@ if {$failed} {
   set channel [open $blocked_file a]
   puts $channel [join $blocked \n]
   close $channel
-  puts "attempt $attempt: [llength $blocked] pins without an access point ([join $blocked {, }]), running the pass again"
-  set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
-  exec openroad -no_init -threads $thread_count -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr
-  exit
+  puts "attempt $attempt: [llength $blocked] pins without an access point ([join $blocked {, }]), the pass must run again"
+  exit 1
 }
 
 # Fill the rows again

@@ -41,6 +41,21 @@ define backend_stage
 	  $(BACKEND_DIR)/logs/$(1)$(3).log || true
 endef
 
+# Run one ECO pass with its log
+# A pass whose routing stopped on a pin without access says so and runs again, at most three times.
+define backend_eco
+	@mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	@echo "backend: eco$(2)"
+	@set -o pipefail; start=$$(date +%s); log=$(BACKEND_DIR)/logs/eco$(2).log; rm -f $$log; \
+	  for attempt in 1 2 3; do \
+	    if $(BACKEND_ENV) $(backend_eco_env) $(1) ECO_ATTEMPT=$$attempt $(BACKEND_OPENROAD) flow/eco.tcl >> $$log 2>&1; then \
+	      echo "backend: eco$(2) took $$(( $$(date +%s) - start )) s" | tee -a $$log; break; \
+	    fi; \
+	    grep -q "^attempt $$attempt: .*must run again" $$log || { tail -20 $$log; exit 1; }; \
+	  done
+	@grep -hE "^(to repair|ECO|nothing|attempt|saved)" $(BACKEND_DIR)/logs/eco$(2).log || true
+endef
+
 # Stream a DEF to GDS with the platform's layer map, cells kept as instances
 # The register file macros have no layout and stay black boxes.
 define backend_gds
@@ -105,10 +120,10 @@ backend_eco_env = ECO_CLOCK_SLEW_PS=$(BACKEND_ECO_CLOCK_SLEW_PS) ECO_HOLD_MARGIN
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/hash/eco.sha
 	@mkdir -p $(BACKEND_DIR)/eco
-	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/clock ECO_CORNER=typical ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_clock)
-	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/clock.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/setup ECO_CORNER=slow ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/clock.slow.spef,_setup)
-	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.fast.spef,_hold_func)
-	$(call backend_stage,eco,$(backend_eco_env) BACKEND_INPUT=$(BACKEND_DIR)/eco/hold.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_MODE=shift ECO_SPEF=$(BACKEND_DIR)/eco/hold.fast.spef,_hold_shift)
+	$(call backend_eco,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/clock ECO_CORNER=typical ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_clock)
+	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/clock.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/setup ECO_CORNER=slow ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/clock.slow.spef,_setup)
+	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.fast.spef,_hold_func)
+	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/hold.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_MODE=shift ECO_SPEF=$(BACKEND_DIR)/eco/hold.fast.spef,_hold_shift)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
 
