@@ -133,7 +133,9 @@ if {$corner eq "typical"} {
     incr index
   }
 } elseif {$corner eq "slow"} {
-  repair_design
+  # Slew and capacitance are repaired with a 10% margin, because the buffers that repair adds are
+  # timed on estimated wires, and in run R3 two pins routed to 322 ps against the 320 ps limit.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 } else {
   repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_guard_ps}] -max_buffer_percent 5

@@ -16,3 +16,7 @@ puts [format "ECO timing %s %s: setup WNS %+.2f ps TNS %.2f ps, hold WNS %+.2f p
   $mode [corner_label $corner] \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# Count slew and capacitance violations against the Liberty and constraint limits
+puts [format "ECO electrical %s %s: %d slew, %d capacitance violations" $mode [corner_label $corner] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

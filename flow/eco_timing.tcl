@@ -79,12 +79,15 @@ proc report_closing {output} {
         error "timing session failed, see $log: $message"
       }
       set channel [open $log]
-      set found [regexp -all -inline -line {^ECO timing .*$} [read $channel]]
+      set text [read $channel]
       close $channel
-      if {[llength $found] != 1} {
-        error "no timing figures in $log"
+      foreach kind {timing electrical} {
+        set found [regexp -all -inline -line "^ECO $kind .*\$" $text]
+        if {[llength $found] != 1} {
+          error "no $kind figures in $log"
+        }
+        lappend figures [lindex $found 0]
       }
-      lappend figures [lindex $found 0]
     }
   }
   puts "ECO timing of [file tail $output].odb, one session a mode and corner:"
