@@ -256,3 +256,216 @@ The new checks pass on the synthesized and the routed netlist of run R2 as well 
 yet, and neither further draw meets the bar over all modules. The arguments for the equivalent
 survivors are not proved. The one made for the default draw's mark-list mutant before these
 checks was wrong, since the mark release check catches it at the ports.
+
+Second round of directed checks
+-------------------------------
+
+After the first round both further draws still missed the bar over all modules, and seed 3
+missed the control bar. The open survivors of the record above were taken cheapest first, and
+every check below was added to ``+test=directed``, written from a rule of the specification and
+judged at the ports and registers. No RTL was changed. Each check was first run against the
+mutated design of its draw (the netlist that sign-off writes, built with the new bench and run
+with ``+signoff_mutant=N``), and then by sign-off itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Check
+     - Rule and what is compared
+     - Kills
+   * - Neighbour regions
+     - 20 streams at distance 32 in regions with bit 16 set. One unused report on each of the
+       regions two and one below and one and two above is taken by the stream's next read and
+       halves its distance. A far region with six used reports takes the fifth slot of each pass,
+       so every slot of the feedback table holds every offset once and is refilled from an entry
+       with counts
+     - 17: 24, 93; 3: 94
+   * - History back to back
+     - Three reads on consecutive cycles, stride +-40, across a 2048-page boundary between the
+       first two pages or the last two, with page bit 25 set, give a prefetch at page + stride
+       with priority 15
+     - 3: 6; 17: 10
+   * - Next page inside
+     - A step read one cycle behind the read that set the stride, page bit 9 set, has its next
+       page inside the region and writes no carry entry. After a learn read, a read of that
+       page is of class learn and ``CANDIDATES`` does not move
+     - 17: 15
+   * - Stale way
+     - Seven streams of confidence 3 and one of confidence 2 fill a set. A ninth region evicts
+       the stream of confidence 2, and a read of that stream's next page in the next cycle
+       misses, so ``CANDIDATES`` does not move
+     - 3: 106
+   * - Carry writes
+     - Three stride-32 streams read in turn, each every 4 cycles, so that every carry lookup
+       meets the carry write of the read three cycles ahead and each stream's keys go round all
+       16 slots. ``CANDIDATES`` rises by exactly 60, one for each read from a stream's third on
+     - 3: 4
+   * - Waiting records
+     - Three records wait behind a record whose set is full while unmatched completions hold
+       the read port. A completion 7 cycles after the first record removes it. The third
+       record's page completes in the record's own cycle (kept), misses again two cycles later
+       (joins the waiting record) and completes again in the cycle of that miss (kept). Only
+       that record is left for the scrub, so ``SCRUBBED`` rises by exactly 1
+     - 3: 12
+   * - Mark boundary
+     - A record that finds its set full marks it. The completion of its page in the record's
+       own cycle leaves the mark, one 1 to 4 cycles later releases it, and a stream's first
+       candidate into the set is dropped or leaves accordingly (``DEDUPE_DROPS``)
+     - none
+   * - Rung 1
+     - A stream read so slowly that only rung 1 fits, cut back once by four unused reports,
+       keeps distance 1, so its next prefetch is the page after the read, with priority 15
+     - none
+
+The last two checks reach the rule that mutants 17: 13 and 17: 27 change, and neither mutant
+fails them. For 27 the reason was found in the RTL: the stored distance is read only through
+``distance_encode``, which gives 0 and 1 the same code, so a stored 0 acts as 1 in the candidate
+adder, the priority and the carry table. A print of the unchanged RTL in a separate build showed
+that the check reaches the case (ladder 1, cut-back level 1 at the read that writes the
+distance).
+
+The record's reading of two seed-3 mutants was wrong. Mutant 12 does not hold every age at 0.
+In the netlist it only stops a merge from restarting the age of queue slot 6, which the waiting
+records check now reaches. Mutant 22 drops bit 4 of way 4's age, which plays no part in the
+compares against 64 and 1,024, so it is argued equivalent below.
+
+The 12 bench runs pass on the RTL with these checks. ``+test=directed`` now runs 65 us of
+simulated time instead of 55 us, also from a random start of Verilator. Each draw was then run
+again with its own output folder::
+
+  signoff run signoff/buea_pfe.toml --only mutants --seed 3 --out build/mutants-seed3-round2 -j 4
+  signoff run signoff/buea_pfe.toml --only mutants --seed 17 --out build/mutants-seed17-round2 -j 4
+
+Seed 3 now meets both bars, and seed 17 meets the control bar and misses the bar over all
+modules by two mutants::
+
+  seed 3:  PASS  mutants  2 of 2 items passed, 511 s
+           all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+           control: 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+  seed 17: FAIL  mutants  1 of 2 items passed, 437 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+           control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, first round
+     - All modules, second round
+     - Control, first round
+     - Control, second round
+   * - seed 3
+     - 23 of 30
+     - 27 of 30
+     - 12 of 20
+     - 14 of 20
+   * - seed 17
+     - 21 of 30
+     - 24 of 30
+     - 17 of 20
+     - 18 of 20
+   * - bar
+     - 26 of 30
+     -
+     - 14 of 20
+     -
+
+In seed 3 mutant 29 was proved equivalent again, so its replacement (33) was drawn and is
+caught by ``test=directed``, which gives the 27th.
+
+Survivors after the second round
+--------------------------------
+
+"Equivalent, argued" means that reading the RTL shows no change at the ports or registers, and
+none of these arguments is proved. "Open" means that the change can reach the ports and no
+check shows it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Draw, number
+     - Place and change
+     - Verdict
+   * - 3: 19
+     - ``pfe_mbist.sv:215``: bit 12 of ``BIST_CYCLES`` stuck at 0
+     - Equivalent, argued: a run counts 2,565 cycles, below 4,096, and every reset clears it
+   * - 3: 21
+     - ``pfe_clock_gate.sv:10``: read clock gate of way 6's tag macro always enabled
+     - Equivalent, argued: the macro's read enable still selects the reads, and only clock
+       power changes
+   * - 3: 22
+     - ``pfe_stream_way.sv:39``: bit 4 of way 4's age stuck at 0
+     - Equivalent, argued: the age classes compare against 64 and 1,024, which only bits 6 and
+       up decide
+   * - 3: 96
+     - ``pfe_issue_queue.sv:73``: issue-queue search ignores the entry count
+     - Equivalent, argued: entries outside the queue's window are never valid
+   * - 3: 97, 3: 107
+     - ``pfe_dedupe_marks.sv:49``, ``pfe_dedupe_table.sv:704``: the set of an arriving record
+       always seen as marked, ``overflow`` never raised
+     - Open: both act only when a record arrives at a full queue whose oldest record is waiting
+       for a write port, which no check builds
+   * - 3: 99
+     - ``pfe_stream_update.sv:222``: ``stride != 0`` stuck at 1 in the candidate condition
+     - Equivalent, argued: every class that gives a candidate has a nonzero new stride
+   * - 3: 102
+     - ``pfe_dedupe_table.sv:654``: index compare stuck at 1 in a mark-list release by an
+       idle-slot check
+     - Equivalent, argued: two valid list entries never hold one page
+   * - 3: 109, 17: 9
+     - ``pfe_sram_128x64.sv:31``: read enable of dedupe way 2 (way 3) stuck at 1
+     - Equivalent, argued: D1 uses read data only after a lookup, whose cycle reads anyway
+   * - 17: 13
+     - ``pfe_dedupe_marks.sv:116``: mark-list age starts one lower
+     - Open: the mark boundary check meets completions 0 to 4 cycles after the marking record
+       and the mutant passes it. The case in which the one-cycle shift reaches the release was
+       not found
+   * - 17: 20
+     - ``pfe_clock_gate.sv:10``: write clock gate of way 6's tag macro on the inverted clock
+     - Equivalent, argued: the write lands half a cycle early, seen only by a read of that row
+       on the same edge, which the design never uses
+   * - 17: 21
+     - ``pfe_dedupe_timers.sv:36``: scrub epoch one cycle longer
+     - Open: the scrub comes up to 9 cycles later than 9 epochs, within the scrub walk's own
+       delay, which the specification does not bound
+   * - 17: 27
+     - ``pfe_distance_ctrl.sv:206``: distance clamp to 1 lost when the cut-back shifts rung 1
+       to 0
+     - Equivalent, argued: the rung 1 check makes the stream store distance 0, and every reader
+       of the stored distance goes through ``distance_encode``, which codes 0 as 1
+   * - 17: 29
+     - ``pfe_issue_queue.sv``: issue-queue page reset written to another slot
+     - Equivalent, argued: a queued page is read only under its valid bit
+   * - 17: 96, 17: 99
+     - ``pfe_dedupe_table.sv:311, 310``: order of the idle-slot work (revisit, list check,
+       record check)
+     - Open
+
+Default draw after the second round
+-----------------------------------
+
+The function checks were run once more on the new bench::
+
+  signoff run signoff/buea_pfe.toml --only lock,design,bench,coverage,mutants --out build/function-check2 -j 4
+
+All five checks passed (``SIGNOFF PARTIAL``, since the other checks were left out). The bench
+passed 15 of 15 items, and its 12 runs take 1.21 s of simulation together. Coverage rose to
+100% of lines (1,526 of 1,526) and 99.04% of branches (517 of 522). The default draw still
+catches 28 of 30 and 20 of 20, each with one more mutant proved equivalent, and its two
+survivors are 3 and 12 of the first table::
+
+  PASS  bench        15 of 15 items passed, 399 s
+  PASS  coverage     3 of 3 items passed, 400 s
+  PASS  mutants      2 of 2 items passed, 581 s
+
+Not checked in the second round
+-------------------------------
+
+The new checks were not run on the synthesized or routed netlist (sign-off ``gatesim``). Seed 17
+still misses the bar over all modules (24 of 30, 26 needed). Four of its six survivors are
+argued equivalent and two (13 and 21) are open, so one more check there would not reach the bar
+by itself. The arguments for the equivalent survivors are not proved. Three verdicts of the first round
+(3: 12, 3: 22 and 17: 27) turned out wrong in this round, so the remaining arguments deserve the
+same doubt.

@@ -2576,6 +2576,304 @@ module buea_pfe_tb;
     settle(1500);
   endtask
 
+  // Reports on the four regions beside a stream's own, one unused report each, are all taken by
+  // its next read and cut its distance in half. A fifth region far away takes a slot with six
+  // used reports in every pass, so each of the 16 slots is refilled from a region with counts
+  // and holds each offset once. The stream's region has bit 16 set.
+  task automatic directed_neighbours();
+    logic [39:0] base;
+    logic [39:0] filler;
+    logic [39:0] want;
+    longint      distance;
+    int          offsets[4] = '{-2, -1, 1, 2};
+    note("directed reports on neighbour regions");
+    backend.latency_min = 600;
+    backend.latency_max = 700;
+    for (int pass = 0; pass < 20; pass++) begin
+      base = 40'h00_6410_0108 + 40'(pass) * 40'h1050;
+      filler = 40'h00_6500_0000 + 40'(pass) * 40'h100;
+      backend.deliver = 1'b0;
+      train_stream(base, 6, 8, distance);
+      if (distance < 2)
+        fail($sformatf("neighbours: stream from %h trained to distance %0d", base, distance));
+      foreach (offsets[k])
+        send_feedback(base + 40'(offsets[k] * 16), FB_UNUSED);
+      repeat (6) send_feedback(filler, FB_USED);
+      idle(16);
+      host_read(line_of(base + 40'd6, 0), 1'b1);
+      idle(7);
+      host_read(line_of(base + 40'd7, 0), 1'b1);
+      idle(20);
+      want = base + 40'd7 + 40'(distance / 2);
+      if (!sent_count.exists(want))
+        fail($sformatf("neighbours: unused reports beside the region of %h did not halve distance %0d, no prefetch of %h",
+                       base, distance, want));
+      backend.deliver = 1'b1;
+      idle(40);
+    end
+    backend.latency_min = 100;
+    backend.latency_max = 180;
+    settle(1500);
+  endtask
+
+  // A stream read so slowly that only rung 1 fits, cut back once, keeps distance 1 (the clamp),
+  // so its next candidate is the page after the read. The reads run from page c - 3 to c + 1
+  // of a region, where channel c has the lowest average, and the gap is set by the highest
+  // average of channels c - 2 to c + 1.
+  task automatic directed_rung_one();
+    logic [39:0] region = 40'h00_6600_4000;
+    logic [39:0] first;
+    logic [31:0] value;
+    int          latency[16];
+    int          channel = 3;
+    int          highest = 0;
+    int          gap;
+    longint      start;
+    note("directed cut-back at rung 1");
+    settle(1500);
+    for (int c = 0; c < 16; c++) begin
+      axi_read_value(REG_CHAN_LATENCY + 12'(4 * c), value);
+      latency[c] = int'(value);
+    end
+    for (int c = 3; c <= 14; c++)
+      if (latency[c] < latency[channel])
+        channel = c;
+    for (int c = channel - 2; c <= channel + 1; c++)
+      highest = latency[c] > highest ? latency[c] : highest;
+    gap = highest / 2 + 24;
+    first = region + 40'(channel - 3);
+    note($sformatf("rung 1: channel %0d at %0d, reads every %0d cycles", channel, latency[channel], gap));
+    for (int n = 0; n < 3; n++) begin
+      host_read(line_of(first + 40'(n), 0), 1'b1);
+      idle(n < 2 ? gap - 1 : 10);
+    end
+
+    // Four unused reports reach the read that writes the distance. Completions wait only
+    // around the candidate of the read after it.
+    repeat (4) send_feedback(first, FB_UNUSED);
+    idle(gap - 11);
+    host_read(line_of(first + 40'd3, 0), 1'b1);
+    idle(gap - 21);
+    backend.deliver = 1'b0;
+    idle(20);
+    start = edge_index;
+    host_read(line_of(first + 40'd4, 0), 1'b1);
+    idle(16);
+    backend.deliver = 1'b1;
+    if (!sent_count.exists(first + 40'd5) || sent_edge[first + 40'd5] < start)
+      fail($sformatf("rung 1: no prefetch of %h at distance 1 after the cut-back", first + 40'd5));
+    else if (sent_priority[first + 40'd5] != 4'd15)
+      fail($sformatf("rung 1: %h left with priority %0d, expected 15", first + 40'd5, sent_priority[first + 40'd5]));
+    settle(1500);
+  endtask
+
+  // Three reads on consecutive cycles form a stride-40 stream across a 2048-page boundary, which
+  // falls between the first two pages or the last two, going up or down. Page bit 25 is set.
+  task automatic directed_history_back_to_back();
+    logic [39:0] boundary;
+    logic [39:0] first;
+    logic [39:0] want;
+    int          stride;
+    note("directed stride history, reads back to back across a 2048-page boundary");
+    for (int down = 0; down < 2; down++)
+      for (int late = 0; late < 2; late++) begin
+        boundary = 40'h00_6620_0800 + 40'(2 * down + late) * 40'h1_0000;
+        stride = down ? -40 : 40;
+        first = boundary + 40'(down ? 20 + 40 * late : -20 - 40 * late);
+        backend.deliver = 1'b0;
+        for (int n = 0; n < 3; n++)
+          host_read(line_of(first + 40'(n * stride), 0), 1'b1);
+        idle(20);
+        want = first + 40'(3 * stride);
+        if (!sent_count.exists(want))
+          fail($sformatf("history back to back: stride %0d from %h gave no prefetch of %h", stride, first, want));
+        else if (sent_priority[want] != 4'd15)
+          fail($sformatf("history back to back: %h left with priority %0d, expected 15", want, sent_priority[want]));
+        backend.deliver = 1'b1;
+        idle(8);
+      end
+  endtask
+
+  // A step read right behind the read that set its stride has its next page inside the region,
+  // so it writes no carry entry. After the stream learns another stride, a read of that page
+  // is of class learn and gives no candidate. Page bit 9 is set.
+  task automatic directed_next_inside();
+    logic [39:0] first = 40'h00_6700_0200;
+    note("directed next page inside the region, behind the newest update");
+    backend.deliver = 1'b0;
+    host_read(line_of(first, 0), 1'b1);
+    idle(3);
+    host_read(line_of(first + 40'd1, 0), 1'b1);
+    host_read(line_of(first + 40'd2, 0), 1'b1);
+    idle(12);
+    if (!sent_count.exists(first + 40'd3))
+      fail($sformatf("next inside: step read of %h gave no prefetch of %h", first + 40'd2, first + 40'd3));
+    read_candidates(first + 40'd7, 0, "next inside: learn read of stride 5");
+    read_candidates(first + 40'd3, 0, "next inside: read of the page after the step");
+    backend.deliver = 1'b1;
+    idle(8);
+  endtask
+
+  // Eight streams fill one set, seven at confidence 3 and one at 2. A ninth region evicts the
+  // stream of confidence 2, and a read of that stream's next page in the next cycle misses.
+  task automatic directed_stale_way();
+    logic [39:0] base = 40'h00_6800_4050;
+    logic [39:0] region_page[9];
+    logic [31:0] previous;
+    note("directed read of an evicted stream one cycle after the eviction");
+    foreach (region_page[k])
+      region_page[k] = base + 40'(k) * 40'h800;
+    backend.deliver = 1'b0;
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 8; k++) begin
+        if (n < 3 || k != 7)
+          host_read(line_of(region_page[k] + 40'(n), 0), 1'b1);
+        idle(3);
+      end
+    backend.deliver = 1'b1;
+    idle(100);
+    axi_read_value(REG_CANDIDATES, previous);
+    host_read(line_of(region_page[8], 0), 1'b1);
+    host_read(line_of(region_page[7] + 40'd3, 0), 1'b1);
+    idle(12);
+    expect_change(REG_CANDIDATES, previous, 0, "stale way: new region, then the evicted stream's next page");
+    settle(1500);
+  endtask
+
+  // Three stride-32 streams read in turn, one every 4 cycles each, so each carry lookup meets
+  // the carry write of the read three cycles ahead, and each stream's entries go round all 16
+  // slots. Every read from a stream's third on gives a candidate.
+  task automatic directed_carry_writes();
+    logic [39:0] first[3] = '{40'h00_6900_0000, 40'h00_6910_0013, 40'h00_6920_0405};
+    logic [31:0] previous;
+    longint      start;
+    int          want = 0;
+    note("directed carry lookups beside carry writes");
+    settle(1500);
+    axi_read_value(REG_CANDIDATES, previous);
+    backend.deliver = 1'b0;
+    start = edge_index + 8;
+    for (int n = 0; n < 23; n++)
+      for (int s = 0; s < 3; s++)
+        if (s < 2 || n >= 3) begin
+          plan_read(start + 4 * n + s, first[s] + 40'(32 * (s < 2 ? n : n - 3)), 1'b1);
+          want += (s < 2 ? n : n - 3) >= 2;
+        end
+    play_plan(start);
+    idle(20);
+    expect_change(REG_CANDIDATES, previous, want, "carry writes: three interleaved stride-32 streams");
+    backend.deliver = 1'b1;
+    settle(1500);
+  endtask
+
+  // A record that finds its set full marks it and lists its page. The completion of the page
+  // in the record's own cycle leaves the mark, and one in any of the next four cycles releases
+  // it, so once the set's other fills have completed a stream's candidate into the set is
+  // dropped or leaves.
+  task automatic directed_mark_boundary();
+    logic [39:0] page;
+    logic [39:0] target;
+    logic [31:0] marks;
+    logic [31:0] drops;
+    logic [31:0] value;
+    longint      start;
+    note("directed mark release at the record's cycle and the next");
+    settle(1500);
+    for (int late = 0; late < 5; late++) begin
+      page = 40'h00_6B00_0015 + 40'(late) * 40'h1_0010;
+      target = page + 40'h1000;
+      backend.demand_latency_min = 900;
+      backend.demand_latency_max = 900;
+      for (int i = 0; i < 4; i++)
+        host_read(line_of(page + 40'(128 * (i + 1)), 0), 1'b0);
+      idle(20);
+      axi_read_value(REG_UNTRACKED_MARKS, marks);
+      start = edge_index + 4;
+      plan_read(start, page, 1'b0);
+      plan_completion(start + 2 + late, page);
+      play_plan(start);
+      idle(20);
+      axi_read_value(REG_UNTRACKED_MARKS, value);
+      note($sformatf("mark boundary: completion %0d cycles after the record, %0d sets marked", late, value - marks));
+
+      // complete the set's other fills, then offer the stream's candidate
+      start = edge_index + 4;
+      for (int i = 0; i < 4; i++)
+        plan_completion(start + i, page + 40'(128 * (i + 1)));
+      play_plan(start);
+      idle(10);
+      backend.demand_latency_min = backend.latency_min;
+      backend.demand_latency_max = backend.latency_max;
+      axi_read_value(REG_DEDUPE_DROPS, drops);
+      for (int k = 3; k > 0; k--) begin
+        host_read(line_of(target - 40'(k), 0), 1'b1);
+        idle(3);
+      end
+      idle(12);
+      expect_change(REG_DEDUPE_DROPS, drops, late > 0 ? 0 : 1,
+                    $sformatf("mark boundary: candidate into the set, completion %0d cycles after the record", late));
+      if ((late > 0) != sent_count.exists(target))
+        fail($sformatf("mark boundary: %h %s with the completion %0d cycles after the record", target,
+                       late > 0 ? "did not leave" : "left", late));
+    end
+    settle(1500);
+  endtask
+
+  // Three demand records wait behind a record whose set is full while unmatched completions
+  // hold the read port. The completion of the first, 7 cycles after its record, removes it. The
+  // third record's page completes in the record's own cycle, which keeps it, and misses again
+  // two cycles later, which joins the waiting record. A second completion in the cycle of that
+  // miss keeps the joined record, which is then written and, with no fill left to complete it,
+  // scrubbed. So the scrub clears exactly one entry of the part.
+  task automatic directed_waiting_record();
+    logic [39:0] page = 40'h00_6A00_0033;
+    logic [39:0] waiting[3];
+    logic [31:0] unmatched;
+    logic [31:0] scrubbed;
+    logic [31:0] value;
+    longint      start;
+    int          fillers = 0;
+    note("directed completions of waiting demand records");
+    settle(1500);
+    backend.demand_latency_min = 700;
+    backend.demand_latency_max = 700;
+    for (int i = 0; i < 4; i++)
+      host_read(line_of(page + 40'(128 * (i + 1)), 0), 1'b0);
+    idle(20);
+    axi_read_value(REG_CPL_UNMATCHED, unmatched);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    foreach (waiting[i])
+      waiting[i] = 40'h00_6A10_0000 + 40'(i) * 40'h1001;
+    start = edge_index + 4;
+    for (int i = 0; i < 30; i++)
+      if (i == 14) begin
+        plan_completion(start + i, waiting[0]);
+      end else if (i == 9 || i == 12) begin
+        plan_completion(start + i, waiting[2]);
+      end else begin
+        plan_completion(start + i, 40'hED_0000_0000 + 40'(i));
+        fillers++;
+      end
+    plan_read(start + 4, page, 1'b0);
+    foreach (waiting[i])
+      plan_read(start + 5 + i, waiting[i], 1'b0);
+    plan_read(start + 10, waiting[2], 1'b0);
+    play_plan(start);
+    idle(20);
+
+    // The two completions that meet only the newer record of their page may or may not count
+    // as unmatched. The scrub count below settles the records.
+    axi_read_value(REG_CPL_UNMATCHED, value);
+    if (value - unmatched < 32'(fillers) || value - unmatched > 32'(fillers + 2))
+      fail($sformatf("waiting record: CPL_UNMATCHED rose by %0d, expected %0d to %0d", value - unmatched, fillers,
+                     fillers + 2));
+    backend.demand_latency_min = backend.latency_min;
+    backend.demand_latency_max = backend.latency_max;
+    settle(1500);
+    idle(9 * ((fill_timeout + 7) / 8) + 300);
+    expect_change(REG_SCRUBBED, scrubbed, 1, "waiting record: entries left after the completions");
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -2596,6 +2894,7 @@ module buea_pfe_tb;
     directed_queue_removal();
     directed_scrub_age();
     directed_cutback();
+    directed_neighbours();
     directed_latency();
     directed_scrub_revisit();
     directed_short_fills();
@@ -2603,6 +2902,13 @@ module buea_pfe_tb;
     directed_last_entry();
     directed_descending();
     directed_busy_scrub();
+    directed_history_back_to_back();
+    directed_next_inside();
+    directed_stale_way();
+    directed_carry_writes();
+    directed_mark_boundary();
+    directed_waiting_record();
+    directed_rung_one();
 
     // longer fills allowed, so completions can wait out the distance streams
     fill_timeout = 4096;
