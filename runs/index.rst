@@ -78,3 +78,32 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; DRC deck 0 on 100 of 496 windows
      - 12,018.8 placed cells, fill left out
      - Routed layout on the frozen outline (``routed-layout.rst``, ``signoff-final.txt``)
+   * - R3a
+     - d4691d6
+     - first complete ECO on the 149.04 um outline; sign-off's layout checks (``build/r3pre``)
+     - +3.4 after the ECO (-4.9 before it)
+     - 0
+     - +4.87 (``shift`` at FF), under the 5 ps margin
+     - 0
+     - 0 router violations; DRC deck 0 on 90 of 450 windows; ``electrical`` failed (2 pins at
+       322.4 ps against 320)
+     - as R3
+     - Closure at the 149.04 um outline (``outline-149.rst``)
+   * - R3
+     - d4691d6
+     - GDS, ECO, views and a whole sign-off run on the 149.04 um outline
+     - +3.4 after the ECO (-4.9 before it)
+     - 0
+     - +6.0 (``shift``), +6.1 (``func``, ``mbist``) at FF
+     - 0
+     - R3_DRC
+     - 12,158.9 cells and taps, fill left out (52.9% with the macros over the core L)
+     - Closure at the 149.04 um outline (``outline-149.rst``)
+
+Other records:
+
+- ``flow-vs-signoff-timing.rst``: the flow's and sign-off's timing on run R2's databases, the
+  causes of the gap and the ECO's timing set up as sign-off's.
+- ``mutants-seeds.rst``: sign-off's mutants on the draws of seeds 3 and 17, and the directed
+  checks that followed.
+- ``mbist-netlist.rst``: the full MBIST run on the routed netlist.

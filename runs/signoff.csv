@@ -4,16 +4,16 @@ buea_pfe,bench_first_prefetch_cycles,9
 buea_pfe,bench_host_reads_per_cycle,1
 buea_pfe,bench_mbist_cycles,2566
 buea_pfe,bench_prefetches_per_free_cycle,1
-buea_pfe,cell_area_um2,12018.8
-buea_pfe,core_area_um2,43782
-buea_pfe,die_area_um2,45722.9
+buea_pfe,cell_area_um2,11992.8
+buea_pfe,core_area_um2,42512.9
+buea_pfe,die_area_um2,44425.8
 buea_pfe,excepted_endpoints,12
 buea_pfe,exceptions,10
-buea_pfe,hold_slack_ns,0.005277
+buea_pfe,hold_slack_ns,0.006042
 buea_pfe,max_delays_ns,0.4
 buea_pfe,period_ns,1.176
-buea_pfe,power_mw,74.6049
-buea_pfe,setup_slack_ns,0.003034
+buea_pfe,power_mw,74.6108
+buea_pfe,setup_slack_ns,0.003405
 buea_pfe,synth_cells,87499
 buea_pfe,timed_endpoints,69923
-buea_pfe,wire_length_um,686929
+buea_pfe,wire_length_um,683700
