@@ -7,7 +7,7 @@ controller in its notch and the flash back end to its west. These notes give wha
 to place it, connect its clock, reset and power, close timing at its ports, and use its scan
 chains and memory BIST. Ports and registers are specified in the Buea-PFE interface document.
 
-Every figure below was measured on the final database of run R2 (``build/backend/final.odb``),
+Every figure below was measured on the final database of run R3 (``build/r3/backend/final.odb``),
 which sign-off passed. A later run moves the figures, so take them from its own views.
 
 Hand-off views
@@ -53,8 +53,8 @@ back. The read-back is described under Timing.
 Placement
 =========
 
-The block's outline is a W x H box with the upper-right corner cut away. In run R2, W is
-302.4 um and H is 151.2 um, and the notch runs from (181.44, 75.6) to (302.4, 151.2) in
+The block's outline is a W x H box with the upper-right corner cut away. In run R3, W is
+298.08 um and H is 149.04 um, and the notch runs from (178.848, 74.52) to (298.08, 149.04) in
 block coordinates. Place the block in orientation ``R0``, because the pin order below and the
 chip's straps assume it.
 
@@ -73,7 +73,7 @@ Pins
 Pins on horizontal edges are on M5 and pins on vertical edges are on M4, each 0.24 um deep and
 0.336 um from the previous one. The order of each edge, bus bits included, is given under Pins
 in the floorplan section of the specification, and ``buea_pfe_pins.txt`` gives every pin's
-centre. In run R2:
+centre. In run R3:
 
 .. list-table::
    :header-rows: 1
@@ -88,22 +88,22 @@ centre. In run R2:
      - M4
      - south to north
      - 95
-     - ``cpl_valid`` (0.12, 21.852), ``pf_page[39]`` (0.12, 53.436)
+     - ``cpl_valid`` (0.12, 21.324), ``pf_page[39]`` (0.12, 52.908)
    * - South
      - M5
      - west to east
      - 139
-     - ``scan_in[0]`` (106.14, 0.12), ``axi_rdata[31]`` (152.508, 0.12)
+     - ``scan_in[0]`` (103.884, 0.12), ``axi_rdata[31]`` (150.252, 0.12)
    * - Notch vertical
      - M4
      - south to north
      - 66
-     - ``host_rd_valid`` (181.32, 76.62), ``host_rd_tag[16]`` (181.32, 98.46)
+     - ``host_rd_valid`` (178.728, 75.564), ``host_rd_tag[16]`` (178.728, 97.404)
    * - Notch horizontal
      - M5
      - west to east
      - 43
-     - ``fb_valid`` (182.46, 75.48), ``fb_page[39]`` (196.572, 75.48)
+     - ``fb_valid`` (179.868, 74.4), ``fb_page[39]`` (193.98, 74.4)
 
 The north and east edges have no pins.
 
@@ -141,18 +141,18 @@ straps stop short of the outline and of the notch. Place the block so that its o
 falls on your strap grid with these offsets.
 
 The static IR drop that sign-off measures is fed at the block's M9 pins and covers the block's
-grid from those pins down to the cells. In run R2 it was 1.0% (6.97 mV) in func, and the
-block's own MBIST check read 1.58% (9.97 mV) on ``VDD`` and 1.54% (9.73 mV) on ``VSS``. The
+grid from those pins down to the cells. In run R3 it was 0.95% (6.66 mV) in func, and the
+block's own MBIST check read 2.27% (14.29 mV) on ``VDD`` and 1.46% (9.18 mV) on ``VSS``. The
 drop in your grid and bumps down to the M9 pins adds to these, and the sum must stay within
 the specification's 3% (18.9 mV) per rail. Your share is therefore 3% less the block's figure
-in the same mode, that is 2.0% in func and 1.4% (8.9 mV) in MBIST with run R2's figures. The
+in the same mode, that is 2.0% in func and 0.7% (4.6 mV) in MBIST with run R3's figures. The
 macro power behind these figures rests on the abstract SRAM view and is an estimate.
 
 Clock
 =====
 
-``clk`` is the block's only clock pin, at the centre of the south edge ((135.036, 0.12) in run
-R2). It runs at 850 MHz in func and MBIST and at the 100 MHz scan clock in shift. The block's
+``clk`` is the block's only clock pin, on the south edge ((132.78, 0.12) in run
+R3). It runs at 850 MHz in func and MBIST and at the 100 MHz scan clock in shift. The block's
 tree starts at the pin. Sign-off drives the pin from a ``BUFx4_ASAP7_75t_L``, so drive it at
 least as strongly.
 
@@ -160,7 +160,7 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 that exchange data with the block must be clocked at that arrival. Balance your tree to it,
 treating the ``clk`` pin as a sink with the insertion delay below. The figures count from the
 edge at the ``clk`` pin, and each register counts at the midpoint of its early and late
-arrival. Measured on the final database of run R2 (``buea_pfe_clock.txt``):
+arrival. Measured on the final database of run R3 (``buea_pfe_clock.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +171,28 @@ arrival. Measured on the final database of run R2 (``buea_pfe_clock.txt``):
      - TT
      - FF
    * - ``clk`` registers (10,678), mean
-     - 255.6
-     - 194.2
-     - 159.7
+     - 251.5
+     - 190.5
+     - 156.2
    * - ``clk`` registers, earliest to latest
-     - 202.5 to 316.5
-     - 154.8 to 238.9
-     - 128.0 to 197.9
+     - 221.6 to 316.2
+     - 166.8 to 240.6
+     - 135.7 to 198.1
    * - ``axi_clk`` registers (104), mean
-     - 263.0
-     - 198.7
-     - 163.1
+     - 253.9
+     - 191.6
+     - 156.8
    * - Macro clock pins (40), mean
-     - 198.5
-     - 148.8
-     - 120.8
+     - 193.6
+     - 145.0
+     - 117.8
    * - Macro clock pins, earliest to latest
-     - 163.8 to 238.8
-     - 121.7 to 181.2
-     - 98.1 to 148.9
+     - 160.8 to 233.8
+     - 118.9 to 176.7
+     - 95.3 to 145.0
 
 The earliest and latest figures include the 5% early and late derates. The macros are clocked
-about 57 ps before the registers at SS on purpose, to spare their inputs hold buffers.
+about 58 ps before the registers at SS on purpose, to spare their inputs hold buffers.
 
 The block makes its AXI4-Lite clock, ``axi_clk``, by dividing ``clk`` by 2, and gives its phase
 on ``axi_clk_phase``. This output is high in each ``clk`` cycle that ends on a rising edge of
@@ -238,7 +238,7 @@ follows your clock arrival at that register.
    * - func
      - ``clk`` 1,176, ``axi_clk`` 2,352
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 0
-     - ``u_intake.filter_page[0][219]`` (``clk``), ``u_regs.w_data[23]`` (``axi_clk``)
+     - ``u_intake.filter_page[1][698]`` (``clk``), ``u_regs.w_data[10]`` (``axi_clk``)
    * - mbist
      - ``clk`` 1,176, ``axi_clk`` 2,352
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 1
@@ -246,7 +246,7 @@ follows your clock arrival at that register.
    * - shift
      - ``scan_clk`` 10,000 on the ``clk`` pin
      - ``test_mode`` = 1, ``scan_en`` = 1
-     - ``u_intake.filter_page[0][219]``
+     - ``u_intake.filter_page[1][698]``
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5%
 early and late, and the macros by 10%, because their Liberty is a typical view only. The
@@ -337,11 +337,11 @@ every mode and ``bist_mode`` in func and mbist, so each must stay static while i
 Hold margin
 -----------
 
-The block's last hold repair works to 5 ps of hold slack at FF in func and shift, and run R2
-ended with 5.3 ps at FF in every mode. On this platform a block's hold reads 4 to 6 ps worse in a
-flat chip analysis than alone, and the 5 ps are left for that loss, not for your paths. The
-input budgets have a minimum of 0 ps, so your data into the block must not change before your
-clock edge at the reference register.
+The block's last hold repair works to 6 ps of hold slack at FF in func and shift, 1 ps above
+the 5 ps margin, and run R3 ended with 6.1 ps at FF in func and mbist and 6.0 ps in shift. On
+this platform a block's hold reads 4 to 6 ps worse in a flat chip analysis than alone, and the
+5 ps are left for that loss, not for your paths. The input budgets have a minimum of 0 ps, so
+your data into the block must not change before your clock edge at the reference register.
 
 Parasitics and read-back
 ------------------------
@@ -357,7 +357,7 @@ then times each mode at SS and FF in OpenSTA from the standalone SDC, the kit's 
 macro's Liberty, the netlist and the SPEF, and compares the worst slacks with those of the
 sign-off run that judged the same database. Any difference over 2 ps fails, as does a
 missing view, a read error, a warning while reading the SDC or the SPEF, or a loaded driver
-without parasitics. For run R2:
+without parasitics. For run R3:
 
 .. list-table::
    :header-rows: 1
@@ -371,44 +371,47 @@ without parasitics. For run R2:
      - Sign-off hold (ps)
    * - func
      - SS
-     - 3.0
-     - 3.0
-     - 18.4
-     - 18.4
+     - 3.4
+     - 3.4
+     - 21.7
+     - 21.7
    * - func
      - FF
-     - 329.9
-     - 328.7
-     - 5.3
-     - 5.3
+     - 323.3
+     - 321.5
+     - 4.6
+     - 6.1
    * - shift
      - SS
-     - 363.6
-     - 363.6
-     - 18.4
-     - 18.6
+     - 363.0
+     - 363.0
+     - 21.7
+     - 21.9
    * - shift
      - FF
-     - 381.4
-     - 381.4
-     - 5.3
-     - 5.3
+     - 381.2
+     - 381.2
+     - 4.6
+     - 6.0
    * - mbist
      - SS
-     - 3.0
-     - 3.0
-     - 18.4
-     - 18.4
+     - 3.4
+     - 3.4
+     - 21.7
+     - 21.7
    * - mbist
      - FF
-     - 329.9
-     - 328.7
-     - 5.3
-     - 5.3
+     - 323.3
+     - 321.5
+     - 4.6
+     - 6.1
 
-The FF setup figure in func and mbist ends at ``pf_ready``, a port budget. Its reference
-register was picked at SS, and at FF it sits 1.2 ps off the mean arrival from which sign-off
-counts there.
+Where the FF figures differ from sign-off's, the path starts at an input port and counts from a
+port budget (``pf_ready`` for setup in func and mbist, ``cpl_page[24]`` for hold in every mode).
+Their reference register was picked at SS, and at FF it sits off the mean arrival from which
+sign-off counts there, so the read-back reads setup 1.7 ps higher and hold 1.4 to 1.5 ps lower
+than sign-off. The standalone SDC therefore leaves as little as 4.6 ps of hold at FF on the fill
+completions (``cpl_*``), 0.4 ps under the 5 ps kept under Hold margin.
 
 Scan
 ====
@@ -423,7 +426,7 @@ on ``clk``. The two reset-synchronizer flops are on no chain. In functional use,
 Every scan flop (SDFH) stores its scan input and drives only ``QN``, so each flop inverts the
 stream once, and no inverter stands between the flops. A bit shifted into ``scan_in[i]`` is
 therefore held inverted by every other flop, and it leaves ``scan_out[i]`` after as many
-cycles as the chain has flops, inverted when that number is odd. In run R2:
+cycles as the chain has flops, inverted when that number is odd. In run R3:
 
 .. list-table::
    :header-rows: 1

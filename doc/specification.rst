@@ -236,7 +236,7 @@ complete. Demand records are kept during the hold-off.
 Clocking and resets
 ===================
 
-The block has one clock pin, ``clk``, at the centre of the south edge. It carries the core
+The block has one clock pin, ``clk``, on the south edge among the test and AXI pins. It carries the core
 clock in func and mbist and the scan clock (``scan_clk``) in shift. ``axi_clk`` is ``clk``
 through a clock-gate cell whose enable toggles on every ``clk`` cycle, so its rising edges fall
 on every second ``clk`` edge and every path between the two clocks is synchronous. The divider

@@ -276,6 +276,12 @@ Each class of violation, from the routed database to the final one:
      - 0.95%
      - 0.95% (6.66 mV, limit 3%)
      -
+   * - IR drop in MBIST (own check, estimate)
+     - not run
+     - not run
+     - 2.27% on ``VDD`` (14.29 mV), 1.46% on ``VSS``
+     - R2 read 1.58%; the worst point is one spot at the centre of way 4's statistics macro,
+       which now lies 2.8 um from the nearest ``VDD`` strap
    * - goals
      - die area 45,722.9 um2 on R2's outline
      - 44,425.8 um2
@@ -331,3 +337,48 @@ Every figure agrees within 0.01 ps, against the 2 ps asked. On R3a the same comp
 agreed to 0.01 ps (setup +3.40 and hold +4.87 in ``shift`` at FF in both). The hold repair after
 the tree (``flow/hold.tcl``) still times ``shift`` with ``test_mode`` freed and the kit's clock
 gate models, so its figures are not sign-off's; the ECO that follows it decides the final ones.
+
+Hand-off views
+--------------
+
+``make views BUILD=build/r3`` wrote the 16 views into ``build/r3/backend/handoff/`` in 5.6
+minutes, and ``make views-check BUILD=build/r3`` read them back (``READBACK PASS``): the abstract,
+the three Liberty views and the netlist agree on all 343 ports, the abstract's 15 ``VDD`` and 15
+``VSS`` shapes are on M9 with nothing in the notch, and the supply netlist reaches all 594,974
+instances. Each standalone SDC, timed in OpenSTA with the kit's Liberty, the final netlist and
+the SPEF, against sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - ``func``, ``mbist`` SS
+     - +3.4
+     - +3.4
+     - +21.7
+     - +21.7
+   * - ``func``, ``mbist`` FF
+     - +323.3
+     - +321.5
+     - +4.6
+     - +6.1
+   * - ``shift`` SS
+     - +363.0
+     - +363.0
+     - +21.7
+     - +21.9
+   * - ``shift`` FF
+     - +381.2
+     - +381.2
+     - +4.6
+     - +6.0
+
+Every figure is within the 2 ps that the check allows, but at FF the standalone SDC reads hold
+1.4 to 1.5 ps lower than sign-off. Its port budgets are resolved to one reference register chosen
+at SS, and sign-off picks another register at FF, so port paths move by the difference in clock
+arrival. A chip that times the block with these files sees +4.6 ps at FF, under the 5 ps margin
+that the block keeps for flat timing; resolving the budgets per corner is open.

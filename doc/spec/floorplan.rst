@@ -84,7 +84,8 @@ at the height they give (``FLOW_FLOOR_HEIGHT`` = 149.04 um):
 
 The first outline at freeze was one step taller (H = 151.20 um, core 34,637.4 um²), sized with
 a 15% allowance. Run R2 routed and signed off on it at 51.4%, and its cell and tap area
-(12,188.6 um²) with the macros fills the present core to 52.9%.
+(12,188.6 um²) with the macros fills the present core to 52.9%. Run R3, routed on this outline,
+measured 52.9% on its final database (cells and taps 12,158.9 um²).
 
 Macros
 ------

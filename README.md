@@ -60,6 +60,10 @@ Open, and not failing any check:
   ECO stage was finished by hand from its clock pass (see `runs/outline-149.rst`).
 - Margins are thin: setup +3.4 ps at SS, hold +6.0 ps at FF. The ten worst setup endpoints are
   in `runs/outline-149.rst`.
+- The standalone SDC of each mode resolves the port budgets to one reference register chosen at
+  SS. At FF sign-off picks another, so the hand-off SDC reads hold at FF 1.4 to 1.5 ps lower than
+  sign-off (+4.6 ps against +6.0 ps), within the read-back's 2 ps but under the 5 ps margin kept
+  for flat timing at the chip.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
 - Sign-off's DRC deck draws a sample of the die's windows each run; five draws are recorded in
