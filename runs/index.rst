@@ -96,7 +96,7 @@ and taps, without the 5,617.9 um2 of macros.
      - 0
      - +6.0 (``shift``), +6.1 (``func``, ``mbist``) at FF
      - 0
-     - R3_DRC
+     - 0 router violations; DRC deck 0 on 90 of 450 windows in each of five draws (seeds 0 to 4)
      - 12,158.9 cells and taps, fill left out (52.9% with the macros over the core L)
      - Closure at the 149.04 um outline (``outline-149.rst``)
 

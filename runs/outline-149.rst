@@ -382,3 +382,47 @@ Every figure is within the 2 ps that the check allows, but at FF the standalone 
 at SS, and sign-off picks another register at FF, so port paths move by the difference in clock
 arrival. A chip that times the block with these files sees +4.6 ps at FF, under the 5 ps margin
 that the block keeps for flat timing; resolving the budgets per corner is open.
+
+DRC windows
+-----------
+
+Sign-off's deck draws 90 of the die's 450 windows a run. On the final database it was run with
+four further seeds, each with its own output folder::
+
+  signoff run signoff/buea_pfe.toml -D build=build/r3 -j 1 --only drc --seed 1 --out build/r3/signoff/drc-seed1
+  (and seeds 2, 3, 4 likewise, seeds 2 and 4 at -j 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - judged markers
+     - markers in rules that stock blocks break too (not judged)
+   * - 0 (whole run)
+     - 90 of 450
+     - 0
+     - 53,919 in 16 rules
+   * - 1
+     - 90 of 450
+     - 0
+     - 55,950 in 17 rules
+   * - 2
+     - 90 of 450
+     - 0
+     - 53,085 in 17 rules
+   * - 3
+     - 90 of 450
+     - 0
+     - 51,885 in 17 rules
+   * - 4
+     - 90 of 450
+     - 0
+     - 52,192 in 15 rules
+
+Every draw passed with no marker that the deck judges, so nothing needed fixing. The five draws
+may overlap and their union was not counted, so together they cover at most 450 windows and
+probably fewer. The markers left unjudged are, over all five draws, mostly via
+enclosure rules on the upper layers (``V4.M5.AUX.2`` 63,417, ``V7.M8.AUX.2`` 59,304,
+``V6.M7.AUX.2`` 41,929, ``V2.M3.AUX.2`` 27,858) and ``M1.S.2`` (22,025) and ``LIG.S.4-5``
+(20,063) inside the kit's cells.

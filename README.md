@@ -36,7 +36,7 @@ cut yet (see below).
 | scan chains | 12, lengths within 5% | 12 of 898 to 899 flops (0.1%); all 10,780 flops shift through with the described inversions | R3, `make own-checks` |
 | power in `func` at the workload | no target | 74.6 mW at TT, of which 48.4 mW in the macros (estimate: abstract macro model) | R3, sign-off `power` |
 | static IR drop | at most 3% per rail | 0.95% (6.66 mV) in `func` (sign-off); 2.27% VDD, 1.46% VSS in MBIST (own check, estimate) | R3, sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; DRC deck clean on the 90 of 450 windows that sign-off drew (seed 0); LVS by tracing metal to cell pins (no LVS deck for the kit) | R3, sign-off `routing`, `drc`, `lvs` |
+| DRC and LVS | clean | 0 router violations; DRC deck clean (no judged marker) on 90 of 450 windows in each of five draws (seeds 0 to 4); LVS by tracing metal to cell pins (no LVS deck for the kit) | R3, sign-off `routing`, `drc`, `lvs` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | R3, `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | sign-off `size` |
@@ -66,7 +66,7 @@ Open, and not failing any check:
   for flat timing at the chip.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
-- Sign-off's DRC deck draws a sample of the die's windows each run; five draws are recorded in
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run; five draws, all clean, are recorded in
   `runs/outline-149.rst`. The routing check held nets with the trunk rule to the LEF's spacing,
   not to the rule's double spacing.
 - Mutants on further draws: seed 3 meets both bars (27 of 30, 14 of 20); seed 17 catches 24 of 30,
