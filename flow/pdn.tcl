@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps cross the core at the platform's pitch,
-# M7 at twice it, and M8 and M9 at the chip's 20 um pitch, offset 10 um from the block origin.
+# M7 at twice it, and M8 and M9 at the chip's 20 um pitch, offset 10 um from the core corner (12.16 um from the block origin).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
