@@ -18,7 +18,7 @@ views_copies := $(VIEWS_DIR)/buea_pfe.gds $(VIEWS_DIR)/buea_pfe.slow.spef $(VIEW
 views_netlist := $(addprefix $(VIEWS_DIR)/,buea_pfe.v buea_pfe.pg.v buea_pfe_scan.txt buea_pfe_bist.txt)
 views_abstract := $(addprefix $(VIEWS_DIR)/,buea_pfe.lef buea_pfe_pins.txt)
 views_liberty := $(foreach corner,$(views_corners),$(VIEWS_DIR)/buea_pfe_$(corner).lib)
-views_sdc := $(foreach mode,$(views_modes),$(VIEWS_DIR)/buea_pfe_$(mode).sdc)
+views_sdc := $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),$(VIEWS_DIR)/buea_pfe_$(mode)_$(corner).sdc))
 views_all := $(views_copies) $(views_netlist) $(views_abstract) $(views_liberty) $(VIEWS_DIR)/buea_pfe_clock.txt $(views_sdc)
 
 VIEWS_ENV = $(BACKEND_ENV) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE)
@@ -85,9 +85,14 @@ $(VIEWS_DIR)/buea_pfe_clock.txt: $(views_liberty)
 	  echo "# corner, clock, sinks, pin count, mean of each pin's early and late arrival, earliest early and latest late arrival"; \
 	  cat $(foreach corner,$(views_corners),$(VIEWS_DIR)/logs/clock_$(corner).txt); } > $@
 
-# Standalone constraints, one mode a session
+# Standalone constraints, one mode and corner a session
+# The port budgets' reference register is picked at each corner, as sign-off picks it.
+views_mode = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
 $(VIEWS_DIR)/buea_pfe_%.sdc: $(VIEWS_DIR)/hash/sdc.sha
-	$(call views_stage,views_sdc,VIEW_MODE=$* VIEWS_SPEF=$(BACKEND_DIR)/final.slow.spef VIEWS_SDC="$(abspath $(call backend_mode_sdc,$*))",_$*)
+	$(call views_stage,views_sdc,VIEW_MODE=$(call views_mode,$*) VIEW_CORNER=$(call views_corner,$*) \
+	  VIEWS_SPEF=$(BACKEND_DIR)/final.$(if $(filter fast,$(call views_corner,$*)),fast,slow).spef \
+	  VIEWS_SDC="$(abspath $(call backend_mode_sdc,$(call views_mode,$*)))",_$*)
 
 # Read every view back and time each mode against the sign-off run
 views-check: views
@@ -95,4 +100,4 @@ views-check: views
 	  --signoff $(VIEWS_SIGNOFF) --work $(VIEWS_DIR)/logs/readback --jobs $(VIEWS_THREADS) \
 	  --tech-lef $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  --lef "$(BACKEND_CELL_LEFS) $(BACKEND_PLATFORM)/lef/fakeregfile_128x64.lef" \
-	  --slow-libs "$(BACKEND_SLOW_LIBS)" --fast-libs "$(BACKEND_FAST_LIBS)"
+	  --slow-libs "$(BACKEND_SLOW_LIBS)" --typical-libs "$(BACKEND_TYPICAL_LIBS)" --fast-libs "$(BACKEND_FAST_LIBS)"

@@ -12,13 +12,14 @@ import subprocess
 import sys
 
 MODES = ("func", "shift", "mbist")
-CORNERS = (("SS", "slow"), ("FF", "fast"))
+# sign-off corner, view corner, parasitics (the kit has one set of extraction rules: TT reads the slow SPEF)
+CORNERS = (("SS", "slow", "slow"), ("TT", "typical", "slow"), ("FF", "fast", "fast"))
 LIBERTY_CORNERS = ("slow", "typical", "fast")
-TOLERANCE_PS = 2.0
+TOLERANCE_PS = 0.5
 TIMEOUT_S = 1800
 VIEWS = ["buea_pfe.gds", "buea_pfe.v", "buea_pfe.pg.v", "buea_pfe.slow.spef", "buea_pfe.fast.spef",
          "buea_pfe.lef", "buea_pfe_pins.txt", "buea_pfe_scan.txt", "buea_pfe_bist.txt", "buea_pfe_clock.txt"] \
-    + [f"buea_pfe_{corner}.lib" for corner in LIBERTY_CORNERS] + [f"buea_pfe_{mode}.sdc" for mode in MODES]
+    + [f"buea_pfe_{corner}.lib" for corner in LIBERTY_CORNERS] + [f"buea_pfe_{mode}_{corner}.sdc" for mode in MODES for corner in LIBERTY_CORNERS]
 
 failures = []
 
@@ -120,7 +121,7 @@ foreach lib [list {libs}] {{ read_liberty $lib }}
 read_verilog {views}/buea_pfe.v
 link_design buea_pfe
 puts "STEP constraints"
-read_sdc {views}/buea_pfe_{mode}.sdc
+read_sdc {views}/buea_pfe_{mode}_{view}.sdc
 puts "STEP parasitics"
 read_spef {views}/buea_pfe.{spef}.spef
 puts "STEP timing"
@@ -281,11 +282,12 @@ def check_power_netlist(options, work):
     check(open_pins == 0, f"power netlist: {open_pins} supply pins left open")
 
 
-def time_mode(options, work, mode, corner, spef):
+def time_mode(options, work, mode, corner, view, spef):
     script = os.path.join(work, f"sta_{mode}_{corner}.tcl")
-    libs = options.slow_libs if spef == "slow" else options.fast_libs
+    libs = {"slow": options.slow_libs, "typical": options.typical_libs, "fast": options.fast_libs}[view]
     with open(script, "w") as handle:
-        handle.write(TIMING_SESSION.format(libs=tcl_list(libs.split()), views=options.views, mode=mode, spef=spef))
+        handle.write(TIMING_SESSION.format(libs=tcl_list(libs.split()), views=options.views, mode=mode, view=view,
+                                           spef=spef))
     log = os.path.join(work, f"sta_{mode}_{corner}.log")
     text, error = run("sta", script, log)
     if text is None:
@@ -315,6 +317,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", required=True, help="cell and macro LEFs")
     parser.add_argument("--slow-libs", required=True, help="kit and macro Liberty at SS")
+    parser.add_argument("--typical-libs", required=True, help="kit and macro Liberty at TT")
     parser.add_argument("--fast-libs", required=True, help="kit and macro Liberty at FF")
     options = parser.parse_args()
     options.views = os.path.abspath(options.views)
@@ -328,7 +331,8 @@ def main():
     missing = [name for name in VIEWS if not os.path.isfile(os.path.join(options.views, name))
                or os.path.getsize(os.path.join(options.views, name)) == 0]
     check(not missing, f"{len(VIEWS) - len(missing)} of {len(VIEWS)} views present{', missing ' + ', '.join(missing) if missing else ''}")
-    inputs = [options.tech_lef, options.database, *options.lef.split(), *options.slow_libs.split(), *options.fast_libs.split()]
+    inputs = [options.tech_lef, options.database, *options.lef.split(), *options.slow_libs.split(),
+              *options.typical_libs.split(), *options.fast_libs.split()]
     absent = [path for path in inputs if not os.path.isfile(path)]
     check(not absent, f"kit files and database present{', missing ' + ', '.join(absent) if absent else ''}")
     if failures:
@@ -350,9 +354,9 @@ def main():
     check_layout(options, work)
     check_power_netlist(options, work)
 
-    # time every mode at SS and FF from the views alone
+    # time every mode at each corner from the views alone, with that corner's constraints
     say(f"timing {len(MODES)} modes at {len(CORNERS)} corners in sta, {options.jobs} sessions at a time")
-    jobs = [(mode, corner, spef) for mode in MODES for corner, spef in CORNERS]
+    jobs = [(mode, corner, view, spef) for mode in MODES for corner, view, spef in CORNERS]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         for mode, corner, slacks, error in pool.map(lambda job: time_mode(options, work, *job), jobs):
@@ -361,7 +365,7 @@ def main():
 
     # compare with sign-off
     print(f"{'mode':<6} {'corner':<6} {'setup ps':>9} {'sign-off':>9} {'hold ps':>9} {'sign-off':>9}")
-    for mode, corner, _ in jobs:
+    for mode, corner, _, _ in jobs:
         slacks, error = results[(mode, corner)]
         if slacks is None:
             check(False, f"{mode} {corner}: {error}")
@@ -376,7 +380,7 @@ def main():
         for side in ("setup", "hold"):
             gap = slacks[side] - reference[side]
             check(abs(gap) <= TOLERANCE_PS, f"{mode} {corner} {side}: {slacks[side]:.1f} ps against sign-off's "
-                                            f"{reference[side]:.1f} ps ({gap:+.1f}, limit {TOLERANCE_PS:.0f})")
+                                            f"{reference[side]:.1f} ps ({gap:+.1f}, limit {TOLERANCE_PS:.1f})")
     finish()
 
 
