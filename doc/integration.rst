@@ -39,8 +39,9 @@ back. The read-back is described under Timing.
        port drivers
    * - ``buea_pfe.lef``
      - Abstract with the L, the pins and the M9 supply pins
-   * - ``buea_pfe_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
-     - Constraints of each mode, standalone, in ps and fF
+   * - ``buea_pfe_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``mbist``) at each corner (``slow``,
+       ``typical``, ``fast``), standalone, in ps and fF; time each file at its own corner only
    * - ``buea_pfe_pins.txt``
      - Every signal pin with its edge, position in the edge's order, layer and centre
    * - ``buea_pfe_scan.txt``
@@ -222,23 +223,28 @@ Constraints
 Each mode's SDC stands alone: it holds the clocks, the case analysis of the test pins, the
 derates, the reset exception, the port drivers and loads and every port budget, with every
 object named, so no other file or variable is needed. It is written by ``write_sdc`` from a
-session on the final database in which the mode's files under ``constraints/`` were read as
-sign-off reads them. Each budget counts from the clock pin of one register (``-reference_pin``),
-the one nearest the registers' mean clock arrival at SS. In a flat chip analysis the budget then
-follows your clock arrival at that register.
+session on the final database with one corner loaded, in which the mode's files under
+``constraints/`` were read as sign-off reads them. Each budget counts from the clock pin of one
+register (``-reference_pin``), the one nearest the registers' mean clock arrival at that corner;
+sign-off picks it afresh at each corner, so each corner has its own file, and a file timed at
+another corner counts the budgets from a register off the mean (one resolved at SS read hold at
+FF 1.4 ps under sign-off's on run R3). In a flat chip analysis the budget then follows your
+clock arrival at that register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 44 18
+   :widths: 14 18 30 38
 
    * - Mode
      - Clocks (ps)
      - Case analysis
-     - Reference register
+     - Reference register (run R3), SS / TT / FF
    * - func
      - ``clk`` 1,176, ``axi_clk`` 2,352
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 0
-     - ``u_intake.filter_page[1][698]`` (``clk``), ``u_regs.w_data[10]`` (``axi_clk``)
+     - ``clk``: ``u_intake.filter_page[1][698]`` / ``u_dedupe.u_demand_queue.entry_page[90]`` /
+       ``u_stream.u_carry.entry_page[1][11]``; ``axi_clk``: ``u_regs.w_data[10]`` /
+       ``u_regs.w_data[7]`` / ``u_regs.w_data[17]``
    * - mbist
      - ``clk`` 1,176, ``axi_clk`` 2,352
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 1
@@ -246,7 +252,7 @@ follows your clock arrival at that register.
    * - shift
      - ``scan_clk`` 10,000 on the ``clk`` pin
      - ``test_mode`` = 1, ``scan_en`` = 1
-     - ``u_intake.filter_page[1][698]``
+     - as ``clk`` in func
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5%
 early and late, and the macros by 10%, because their Liberty is a typical view only. The
@@ -353,11 +359,12 @@ files are identical to them apart from the date line.
 ``make views-check`` (``scripts/handoff_readback.py``) reads the abstract, the three Liberty
 views and the netlist together in one OpenROAD session and checks that pins, directions, the
 notch and the pin list agree. It links the netlist with supply pins in a second session. It
-then times each mode at SS and FF in OpenSTA from the standalone SDC, the kit's and the
-macro's Liberty, the netlist and the SPEF, and compares the worst slacks with those of the
-sign-off run that judged the same database. Any difference over 2 ps fails, as does a
+then times each mode at SS, TT and FF in OpenSTA from that corner's standalone SDC, the kit's
+and the macro's Liberty, the netlist and the SPEF, and compares the worst slacks with those of
+the sign-off run that judged the same database. Any difference over 0.5 ps fails, as does a
 missing view, a read error, a warning while reading the SDC or the SPEF, or a loaded driver
-without parasitics. For run R3:
+without parasitics. For run R3's final database, with the view scripts of commit 1047e8c
+(``make views-check BUILD=build/r3``):
 
 .. list-table::
    :header-rows: 1
@@ -376,10 +383,16 @@ without parasitics. For run R3:
      - 21.7
      - 21.7
    * - func
+     - TT
+     - 256.0
+     - 256.0
+     - 12.8
+     - 12.8
+   * - func
      - FF
-     - 323.3
      - 321.5
-     - 4.6
+     - 321.5
+     - 6.1
      - 6.1
    * - shift
      - SS
@@ -388,10 +401,16 @@ without parasitics. For run R3:
      - 21.7
      - 21.9
    * - shift
+     - TT
+     - 373.0
+     - 373.0
+     - 12.8
+     - 12.9
+   * - shift
      - FF
      - 381.2
      - 381.2
-     - 4.6
+     - 6.1
      - 6.0
    * - mbist
      - SS
@@ -400,18 +419,20 @@ without parasitics. For run R3:
      - 21.7
      - 21.7
    * - mbist
+     - TT
+     - 256.0
+     - 256.0
+     - 12.8
+     - 12.8
+   * - mbist
      - FF
-     - 323.3
      - 321.5
-     - 4.6
+     - 321.5
+     - 6.1
      - 6.1
 
-Where the FF figures differ from sign-off's, the path starts at an input port and counts from a
-port budget (``pf_ready`` for setup in func and mbist, ``cpl_page[24]`` for hold in every mode).
-Their reference register was picked at SS, and at FF it sits off the mean arrival from which
-sign-off counts there, so the read-back reads setup 1.7 ps higher and hold 1.4 to 1.5 ps lower
-than sign-off. The standalone SDC therefore leaves as little as 4.6 ps of hold at FF on the fill
-completions (``cpl_*``), 0.4 ps under the 5 ps kept under Hold margin.
+The largest difference is 0.2 ps (hold in shift at SS). With the fast corner's ``func`` file
+replaced by the slow corner's, the check fails (the probe is in the run record).
 
 Scan
 ====

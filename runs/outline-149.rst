@@ -381,7 +381,20 @@ Every figure is within the 2 ps that the check allows, but at FF the standalone 
 1.4 to 1.5 ps lower than sign-off. Its port budgets are resolved to one reference register chosen
 at SS, and sign-off picks another register at FF, so port paths move by the difference in clock
 arrival. A chip that times the block with these files sees +4.6 ps at FF, under the 5 ps margin
-that the block keeps for flat timing; resolving the budgets per corner is open.
+that the block keeps for flat timing.
+
+Since commit 1047e8c each mode has one SDC for each corner, written with only that corner loaded,
+so that the reference register is picked there as sign-off picks it (at FF ``u_regs.w_data[17]``
+for ``axi_clk`` and ``u_stream.u_carry.entry_page[1][11]`` for ``clk``). The read-back times
+every mode at SS, TT and FF from its corner's file and allows 0.5 ps. On R3's final database
+(``make views-check BUILD=build/r3``, 8.7 minutes) all 18 figures are within 0.2 ps of sign-off's,
+and hold at FF reads +6.1 ps in ``func`` and ``mbist`` and +6.1 ps in ``shift`` (sign-off +6.0).
+With the fast corner's ``func`` file replaced by the slow corner's, the check fails as it should::
+
+  func   FF         323.3     321.5       4.6       6.1
+  readback: FAIL func FF setup: 323.3 ps against sign-off's 321.5 ps (+1.7, limit 0.5)
+  readback: FAIL func FF hold: 4.6 ps against sign-off's 6.1 ps (-1.5, limit 0.5)
+  READBACK FAIL (2 failed)
 
 DRC windows
 -----------

@@ -29,7 +29,7 @@ stages from any placement.
        ``final.gds`` and the picture ``final.png``
    * - ``views``
      - ``flow/views*.tcl``
-     - ``handoff/``: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode,
+     - ``handoff/``: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode and corner,
        pin list, chain and BIST descriptions, from ``final.odb`` (see the integration notes)
 
 Every session loads exactly one corner: the slow one (SS) to build the tree and repair setup and

@@ -60,10 +60,6 @@ Open, and not failing any check:
   ECO stage was finished by hand from its clock pass (see `runs/outline-149.rst`).
 - Margins are thin: setup +3.4 ps at SS, hold +6.0 ps at FF. The ten worst setup endpoints are
   in `runs/outline-149.rst`.
-- The standalone SDC of each mode resolves the port budgets to one reference register chosen at
-  SS. At FF sign-off picks another, so the hand-off SDC reads hold at FF 1.4 to 1.5 ps lower than
-  sign-off (+4.6 ps against +6.0 ps), within the read-back's 2 ps but under the 5 ps margin kept
-  for flat timing at the chip.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
 - Sign-off's DRC deck draws 90 of the die's 450 windows a run; five draws, all clean, are recorded in
@@ -93,7 +89,7 @@ and the Debian package `rumur` for `make model`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make finish` | clock tree, hold repair, routing, fill, the ECO, GDS and the layout picture |
-| `make views` | the hand-off views in `build/backend/handoff/`: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode, pin list, chains, BIST table |
+| `make views` | the hand-off views in `build/backend/handoff/`: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode and corner, pin list, chains, BIST table |
 | `make views-check` | reads every view back and times each mode's SDC against the sign-off run |
 | `make eco` | the timing ECO, from the routed database to the final one |
 | `make own-checks` | outline, pins and chains, scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
