@@ -2874,6 +2874,130 @@ module buea_pfe_tb;
     expect_change(REG_SCRUBBED, scrubbed, 1, "waiting record: entries left after the completions");
   endtask
 
+  // A demand record that arrives at a full queue whose oldest record has a free way but is still
+  // under its check marks its own set and is dropped. The oldest record waits behind unmatched
+  // completions in a full set, and seven records queue behind it. The last completion frees a
+  // way of that set, the idle slot after it checks the oldest record, and the next record arrives
+  // in that check's last cycle. An earlier mark keeps the first list entry, so the new mark takes
+  // the second. With the marking page absent, its completion releases the mark. With its
+  // prefetch in the table, the release check in a later idle slot does.
+  task automatic directed_overflow_mark(bit prefetched);
+    logic [39:0] base = 40'h00_9100_0000 + (prefetched ? 40'h40_0000 : 40'h0);
+    logic [39:0] listed = base + 40'h7_0000 + 40'h11;
+    logic [39:0] blocked = base + 40'h22;
+    logic [39:0] arriving = base + 40'h3_0000 + 40'h33;
+    logic [39:0] target;
+    logic [31:0] marks;
+    logic [31:0] drops;
+    longint      start;
+    string       what = prefetched ? "overflow mark, page in the table" : "overflow mark, page absent";
+    int          latency[4] = '{backend.latency_min, backend.latency_max, backend.demand_latency_min,
+                                backend.demand_latency_max};
+    note($sformatf("directed %s", what));
+    settle(1500);
+    idle(2 * fill_timeout + 16);
+    backend.demand_latency_min = 900;
+    backend.demand_latency_max = 900;
+    backend.latency_min = 900;
+    backend.latency_max = 900;
+
+    // mark one set through a blocked record, which takes the first list entry
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(listed + 40'(i) * 40'h80, 0), 1'b0);
+    idle(20);
+    host_read(line_of(listed, 0), 1'b0);
+    idle(20);
+
+    // fill the set of the oldest record, and prefetch the arriving page if asked
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(blocked + 40'(i) * 40'h80, 0), 1'b0);
+    if (prefetched) begin
+      for (int k = 3; k > 0; k--) begin
+        host_read(line_of(arriving - 40'(k), 0), 1'b1);
+        idle(3);
+      end
+      idle(12);
+      if (!sent_count.exists(arriving))
+        fail($sformatf("%s: no prefetch of %h to start with", what, arriving));
+    end
+    idle(20);
+    axi_read_value(REG_UNTRACKED_MARKS, marks);
+
+    // oldest record and seven behind it under completions, then the arriving record
+    start = edge_index + 8;
+    for (int i = 0; i < 16; i++)
+      plan_completion(start + i, 40'hEC_0000_0000 + 40'(i) * 40'h80 + 40'h5A);
+    plan_completion(start + 16, blocked + 40'h80);
+    plan_read(start + 4, blocked, 1'b0);
+    for (int i = 1; i <= 7; i++)
+      plan_read(start + 4 + i, base + 40'h5_0000 + 40'(i) * 40'h1001 + 40'h40, 1'b0);
+    plan_read(start + 18, arriving, 1'b0);
+    play_plan(start);
+    idle(30);
+    expect_change(REG_UNTRACKED_MARKS, marks, 1, $sformatf("%s: record at a full queue", what));
+
+    // a candidate into the marked set is dropped until the release
+    if (!prefetched) begin
+      target = arriving + 40'h1000;
+      axi_read_value(REG_DEDUPE_DROPS, drops);
+      for (int k = 3; k > 0; k--) begin
+        host_read(line_of(target - 40'(k), 0), 1'b1);
+        idle(3);
+      end
+      idle(12);
+      expect_change(REG_DEDUPE_DROPS, drops, 1, $sformatf("%s: candidate into the marked set", what));
+      if (sent_count.exists(target))
+        fail($sformatf("%s: %h left into a marked set", what, target));
+      start = edge_index + 4;
+      plan_completion(start, arriving);
+      play_plan(start);
+      idle(20);
+    end
+
+    // after the release a candidate into the set leaves
+    target = arriving + 40'h2000;
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+    for (int k = 3; k > 0; k--) begin
+      host_read(line_of(target - 40'(k), 0), 1'b1);
+      idle(3);
+    end
+    idle(12);
+    expect_change(REG_DEDUPE_DROPS, drops, 0, $sformatf("%s: candidate after the release", what));
+    if (!sent_count.exists(target))
+      fail($sformatf("%s: %h did not leave after the release", what, target));
+    backend.latency_min = latency[0];
+    backend.latency_max = latency[1];
+    backend.demand_latency_min = latency[2];
+    backend.demand_latency_max = latency[3];
+    settle(1500);
+  endtask
+
+  // SCRUBBED counts each entry that the scrub clears, once. A lost fill ages out while unmatched
+  // completions into its set hold the read port, and a record written beside it asks for a
+  // revisit of the set in that time. The revisit waits for an idle slot, so the lost fill is
+  // counted once, when it is cleared.
+  task automatic directed_scrub_count();
+    logic [39:0] lost = 40'h00_9300_0066;
+    logic [31:0] scrubbed;
+    longint      written;
+    longint      start;
+    int          epoch = (fill_timeout + 7) / 8;
+    note("directed scrub count under completions");
+    settle(1500);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    host_read(line_of(lost, 0), 1'b0);
+    backend.fills.delete(lost);
+    written = edge_index;
+    start = written + fill_timeout - 20;
+    for (int i = 0; i < 9 * epoch - fill_timeout + 80; i++)
+      plan_completion(start + i, 40'hEB_0000_0000 + 40'(i) * 40'h80 + 40'h66);
+    plan_read(written + 9 * epoch + 16, lost + 40'h1000, 1'b0);
+    play_plan(start);
+    idle(400);
+    expect_change(REG_SCRUBBED, scrubbed, 1, "scrub count: one lost fill");
+    settle(1500);
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -2909,6 +3033,9 @@ module buea_pfe_tb;
     directed_mark_boundary();
     directed_waiting_record();
     directed_rung_one();
+    directed_overflow_mark(1'b0);
+    directed_overflow_mark(1'b1);
+    directed_scrub_count();
 
     // longer fills allowed, so completions can wait out the distance streams
     fill_timeout = 4096;

@@ -151,8 +151,9 @@ is counted in ``UNTRACKED_MARKS``. This happens in three cases:
   nor a repeat to clear.
 * The queue is full when a record arrives and the oldest record's set is full. The oldest
   record gives up and marks its set, and the arriving record is queued.
-* The queue is full when a record arrives and the oldest record is only waiting for a free
-  write port. The arriving record marks its own set and is dropped.
+* The queue is full when a record arrives and the oldest record has a free way but is not
+  written in that cycle, because its check has not finished or an allocation in its set takes
+  that way. The arriving record marks its own set and is dropped.
 
 Candidates for a marked set are dropped and counted in ``DEDUPE_DROPS``. The marks are kept in
 two arrays of 128 bits. Every ``FILL_TIMEOUT`` cycles the newer array becomes the older one
