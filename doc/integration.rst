@@ -8,7 +8,9 @@ to place it, connect its clock, reset and power, close timing at its ports, and 
 chains and memory BIST. Ports and registers are specified in the Buea-PFE interface document.
 
 Every figure below was measured on the final database of run R3 (``build/r3/backend/final.odb``),
-which sign-off passed. A later run moves the figures, so take them from its own views.
+which sign-off passed. Release 1.0 rebuilt that database from a clean clone with the same
+netlist, the same layout apart from its dates and the same sign-off figures, so the figures hold
+for its views too. A later run moves the figures, so take them from its own views.
 
 Hand-off views
 ==============

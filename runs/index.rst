@@ -77,7 +77,7 @@ and taps, without the 5,617.9 um2 of macros.
      - 0
      - 0 router violations; DRC deck 0 on 100 of 496 windows
      - 12,018.8 placed cells, fill left out
-     - Routed layout on the frozen outline (``routed-layout.rst``, ``signoff-final.txt``)
+     - Routed layout on the frozen outline (``routed-layout.rst``)
    * - R3a
      - d4691d6
      - first complete ECO on the 149.04 um outline; sign-off's layout checks (``build/r3pre``)
@@ -99,6 +99,17 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; DRC deck 0 on 90 of 450 windows in each of five draws (seeds 0 to 4)
      - 12,158.9 cells and taps, fill left out (52.9% with the macros over the core L)
      - Closure at the 149.04 um outline (``outline-149.rst``)
+   * - REL
+     - d4691d6
+     - release 1.0: ``make signoff`` from a clean clone of commit 1047e8c, every stage to the
+       views, sign-off with ``--release``, read-back and own checks
+     - +3.4 after the ECO (-4.9 before it)
+     - 0
+     - +6.0 (``shift``), +6.1 (``func``, ``mbist``) at FF
+     - 0
+     - 0 router violations; DRC deck 0 on 90 of 450 windows (seed 0)
+     - as R3 (same netlist)
+     - Release 1.0 (``release-1.0.rst``, ``signoff-final.txt``)
 
 Other records:
 

@@ -153,7 +153,8 @@ Sign-off
 ``signoff run signoff/buea_pfe.toml -j 14 --record`` on ``final.odb`` and ``final.gds`` ended in
 ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
 nothing to judge (the first recording of ``runs/signoff.csv``). Its console output and worst
-paths are in ``signoff-final.txt``. Main figures:
+paths were kept in ``signoff-final.txt`` at commit ``bb383e4``; that file now holds the release
+run's. Main figures:
 
 .. list-table::
    :header-rows: 1
