@@ -463,7 +463,13 @@ survivors are 3 and 12 of the first table::
 Not checked in the second round
 -------------------------------
 
-The new checks were not run on the synthesized or routed netlist (sign-off ``gatesim``). Seed 17
+After this round the bench of commit ``9660e9d`` was run on release 1.0's synthesized and routed
+netlists::
+
+  signoff run signoff/buea_pfe.toml -D build=<release build folder> -j 8 --only gatesim --out build/gatesim-9660e9d
+
+``gatesim`` passed 24 of 24 items in 259 s, ``test=directed`` with the three new checks included,
+on both netlists and from four starting states each. Seed 17
 still misses the bar over all modules (24 of 30, 26 needed). Four of its six survivors are
 argued equivalent and two (13 and 21) are open, so one more check there would not reach the bar
 by itself. The arguments for the equivalent survivors are not proved. Three verdicts of the first round
@@ -655,7 +661,13 @@ survivors are 0: 3 and 0: 12 of the first table::
 Not checked in the third round
 ------------------------------
 
-The new checks were not run on the synthesized or routed netlist (sign-off ``gatesim``). Seed 17
+After this round the bench of commit ``9660e9d`` was run on release 1.0's synthesized and routed
+netlists::
+
+  signoff run signoff/buea_pfe.toml -D build=<release build folder> -j 8 --only gatesim --out build/gatesim-9660e9d
+
+``gatesim`` passed 24 of 24 items in 259 s, ``test=directed`` with the three new checks included,
+on both netlists and from four starting states each. Seed 17
 still misses the bar over all modules (25 of 30, 26 needed), and no further check is possible for
 its open survivor without a bound on the scrub walk. The arguments for the equivalent survivors
 are still not proved.
