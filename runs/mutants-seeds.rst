@@ -469,8 +469,9 @@ netlists::
   signoff run signoff/buea_pfe.toml -D build=<release build folder> -j 8 --only gatesim --out build/gatesim-9660e9d
 
 ``gatesim`` passed 24 of 24 items in 259 s, ``test=directed`` with the three new checks included,
-on both netlists and from four starting states each. Seed 17
-still misses the bar over all modules (24 of 30, 26 needed). Four of its six survivors are
+on both netlists and from four starting states each.
+
+Seed 17 still misses the bar over all modules (24 of 30, 26 needed). Four of its six survivors are
 argued equivalent and two (13 and 21) are open, so one more check there would not reach the bar
 by itself. The arguments for the equivalent survivors are not proved. Three verdicts of the first round
 (3: 12, 3: 22 and 17: 27) turned out wrong in this round, so the remaining arguments deserve the
@@ -658,8 +659,8 @@ survivors are 0: 3 and 0: 12 of the first table::
   PASS  coverage     3 of 3 items passed, 417 s
   PASS  mutants      2 of 2 items passed, 654 s
 
-Not checked in the third round
-------------------------------
+Netlist runs and what is left
+-----------------------------
 
 After this round the bench of commit ``9660e9d`` was run on release 1.0's synthesized and routed
 netlists::
@@ -667,8 +668,9 @@ netlists::
   signoff run signoff/buea_pfe.toml -D build=<release build folder> -j 8 --only gatesim --out build/gatesim-9660e9d
 
 ``gatesim`` passed 24 of 24 items in 259 s, ``test=directed`` with the three new checks included,
-on both netlists and from four starting states each. Seed 17
-still misses the bar over all modules (25 of 30, 26 needed), and no further check is possible for
+on both netlists and from four starting states each.
+
+Seed 17 still misses the bar over all modules (25 of 30, 26 needed), and no further check is possible for
 its open survivor without a bound on the scrub walk. The arguments for the equivalent survivors
 are still not proved.
 
