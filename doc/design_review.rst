@@ -189,3 +189,37 @@ Second review
        continues and learn the stride.
      - Run: ``+test=streams`` (strides of 16, 17, 32 and -16 pages found at their third page),
        ``+test=workload +seed=1`` (a stride-32 stream in the mix)
+
+Findings after RTL freeze
+=========================
+
+Writing the directed checks for the mutant draws brought two more cases to light by reading the
+RTL. Neither has a failing run, and the RTL stays frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The specification said that an arriving record is dropped when the queue is full and
+       the oldest record is only waiting for a free write port. The RTL drops it whenever the
+       oldest record has a free way and is not written in that cycle, because its check has
+       not finished or an allocation in its set takes that way.
+     - minor
+     - The specification was reworded to what the RTL does (Dedupe table and issue queue,
+       Untracked sets).
+     - Run: ``+test=directed`` (overflow mark with the page absent and with it in the table)
+   * - DR-17
+     - A demand record whose check finds it absent in a full set, in the cycle in which a
+       completion of its page removes it, still marks the set. The set then drops candidates
+       until the mark expires, although its page has arrived.
+     - minor
+     - Open. It costs prefetches for at most 2 x ``FILL_TIMEOUT`` + 1 cycles and never sends
+       a page twice. The mark could be withheld when the head record is removed in the same
+       cycle.
+     - None: no run builds the case
