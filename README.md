@@ -76,8 +76,8 @@ Open, and not failing any check:
   pages missing at once, repeats can still mark sets.
 - A demand record whose check finds it absent in a full set, in the cycle in which a completion
   of its page removes it, still marks the set, which then drops candidates until the mark
-  expires. This costs prefetches, not correctness, and no check covers it (found by reading
-  the RTL; `runs/mutants-seeds.rst`).
+  expires. This costs prefetches, not correctness, and no check covers it (DR-17, found by
+  reading the RTL).
 - The flow's hold repair after the tree (`flow/hold.tcl`) still frees `test_mode` in `shift` with
   the kit's clock gate models, so its figures differ slightly from sign-off's; the ECO, which
   decides the final figures, times as sign-off does (`runs/flow-vs-signoff-timing.rst`).
