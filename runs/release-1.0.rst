@@ -59,13 +59,16 @@ The ECO's closing report, one session a mode and corner::
   ECO timing shift SS: setup WNS +362.99 ps TNS 0.00 ps, hold WNS +21.87 ps TNS 0.00 ps
   ECO timing func FF: setup WNS +321.51 ps TNS 0.00 ps, hold WNS +6.07 ps TNS 0.00 ps
   ECO timing shift FF: setup WNS +381.16 ps TNS 0.00 ps, hold WNS +6.04 ps TNS 0.00 ps
-  ECO electrical func SS: 0 slew, 0 capacitance violations (and in every other mode and corner)
+  ECO electrical func SS: 0 slew, 0 capacitance violations
+
+The electrical line reads the same in each of the six modes and corners.
 
 The release rebuilt run R3's result. Its final netlist has the same SHA-256 as R3's, its GDS
 differs from R3's only in the date fields of the library and structure headers (158 of
 16,660,178 records, compared record by record), its layout picture is byte for byte R3's
-(``runs/layout.png``), and every sign-off figure below equals R3's. R3 had finished its ECO from a clock pass of the previous scripts with the stage stamp
-renewed by hand; the release ran every pass from its own scripts.
+(``runs/layout.png``), and every sign-off figure below equals R3's. R3 had finished its ECO
+from a clock pass of the previous scripts with the stage stamp renewed by hand; the release ran
+every pass from its own scripts.
 
 Sign-off
 --------
