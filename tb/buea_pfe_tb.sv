@@ -2819,6 +2819,68 @@ module buea_pfe_tb;
     settle(1500);
   endtask
 
+  // A blocked record's check and a completion of its page never share the D2 slot. A completion
+  // one or more cycles after the record reaches D2 after the check has marked the set, and
+  // releases the mark through the list of marks, so a candidate into the set leaves once the
+  // set's other fills complete. The marks of earlier checks time out first, so that the list
+  // has a free entry.
+  task automatic directed_completion_at_check();
+    logic [39:0] page;
+    logic [39:0] target;
+    logic [31:0] marks;
+    logic [31:0] drops;
+    longint      start;
+    note("directed completion at the blocked record's check");
+    settle(1500);
+    idle(2 * fill_timeout + 16);
+    for (int late = 1; late <= 12; late++) begin
+      page = 40'h00_6D00_0035 + 40'(late) * 40'h1_0010;
+      target = page + 40'h1000;
+
+      // let the last candidate's fill complete, so that no completion takes its slot
+      idle(200);
+
+      // fill the set with four demand fills that stay out
+      backend.demand_latency_min = 900;
+      backend.demand_latency_max = 900;
+      for (int i = 0; i < 4; i++)
+        host_read(line_of(page + 40'(128 * (i + 1)), 0), 1'b0);
+      idle(20);
+      axi_read_value(REG_UNTRACKED_MARKS, marks);
+
+      // the record finds the set full, and its page completes late cycles after it
+      start = edge_index + 4;
+      plan_read(start, page, 1'b0);
+      plan_completion(start + 2 + late, page);
+      play_plan(start);
+      idle(20);
+      note($sformatf("completion at check: completion %0d cycles after the record", late));
+      expect_change(REG_UNTRACKED_MARKS, marks, 1,
+                    $sformatf("completion at check: record into a full set, completion %0d cycles after it", late));
+
+      // complete the set's other fills, then offer the stream's candidate
+      start = edge_index + 4;
+      for (int i = 0; i < 4; i++)
+        plan_completion(start + i, page + 40'(128 * (i + 1)));
+      play_plan(start);
+      idle(10);
+      backend.demand_latency_min = backend.latency_min;
+      backend.demand_latency_max = backend.latency_max;
+      axi_read_value(REG_DEDUPE_DROPS, drops);
+      for (int k = 3; k > 0; k--) begin
+        host_read(line_of(target - 40'(k), 0), 1'b1);
+        idle(3);
+      end
+      idle(12);
+      expect_change(REG_DEDUPE_DROPS, drops, 0,
+                    $sformatf("completion at check: candidate into the set, completion %0d cycles after the record", late));
+      if (!sent_count.exists(target))
+        fail($sformatf("completion at check: %h did not leave with the completion %0d cycles after the record",
+                       target, late));
+    end
+    settle(1500);
+  endtask
+
   // Three demand records wait behind a record whose set is full while unmatched completions
   // hold the read port. The completion of the first, 7 cycles after its record, removes it. The
   // third record's page completes in the record's own cycle, which keeps it, and misses again
@@ -3042,6 +3104,7 @@ module buea_pfe_tb;
     axi_write_check(REG_FILL_TIMEOUT, fill_timeout);
     backend.latency_bound = fill_timeout - 64;
     directed_distances();
+    directed_completion_at_check();
     check_counters();
     print_counters();
   endtask
