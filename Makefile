@@ -19,9 +19,10 @@ SIGNOFF_FLAGS ?= --release
 .PHONY: help lock check-sources ci signoff-function signoff-early signoff
 
 help:
-	@echo "make ci              what CI runs: lock, design, bench, coverage, mutants, the flow through placement, early sign-off, placed checks"
+	@echo "make ci              what CI runs: the read-slot proof, lock, design, bench, coverage, mutants, the flow through placement, early sign-off, placed checks"
 	@echo "make signoff         every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make model           the Murphi models (needs rumur)"
+	@echo "make formal          the dedupe table's read-slot proof and its failing mutant (needs sby)"
 	@echo "make cases           regenerate tests/cases from the reference model"
 
 lock:
@@ -35,7 +36,7 @@ signoff-function:
 signoff-early: $(BUILD)/flow/global.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/global.odb --out $(BUILD)/signoff/early
 
-ci: signoff-function flow-ci signoff-early
+ci: formal signoff-function flow-ci signoff-early
 
 # every stage to GDS and the views, then the whole sign-off, the views' read-back and the own checks
 signoff: finish views

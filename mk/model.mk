@@ -67,3 +67,33 @@ model-replay:
 	    echo "model: replay $$tag: FAIL, expected \"$$expect\", see $$base.log"; exit 1; \
 	  fi; \
 	done
+
+# Property proof of the dedupe table's read slot
+# The mutant lets a demand-record check take the read slot while a completion waits, and its
+# proof must fail.
+FORMAL_BUILD := build/formal
+FORMAL_SOURCES := $(addprefix rtl/,pfe_pkg.sv pfe_sram_128x64.sv pfe_clock_gate.sv pfe_dedupe_timers.sv \
+  pfe_dedupe_demand_queue.sv pfe_dedupe_marks.sv pfe_issue_queue.sv pfe_dedupe_table.sv) \
+  model/formal/dedupe_slot.sv model/formal/dedupe_slot.sby
+FORMAL_SECONDS := 600
+FORMAL_MUTANT := s/assign idle = active && !cpl_held && !take_cand;/assign idle = active \&\& !take_cand;/
+
+.PHONY: formal
+
+formal:
+	@command -v sby >/dev/null || { echo "formal: sby not found"; exit 1; }
+	@rm -rf $(FORMAL_BUILD)
+	@for run in design mutant; do mkdir -p $(FORMAL_BUILD)/$$run && cp $(FORMAL_SOURCES) $(FORMAL_BUILD)/$$run/; done
+	@sed -i '$(FORMAL_MUTANT)' $(FORMAL_BUILD)/mutant/pfe_dedupe_table.sv
+	@if cmp -s $(FORMAL_BUILD)/mutant/pfe_dedupe_table.sv rtl/pfe_dedupe_table.sv; then \
+	  echo "formal: mutant: FAIL, edit changed nothing"; exit 1; fi
+	@echo "formal: dedupe_slot: proving (limit $(FORMAL_SECONDS) s)"
+	@(cd $(FORMAL_BUILD)/design && timeout $(FORMAL_SECONDS) sby -f dedupe_slot.sby) > $(FORMAL_BUILD)/design.log 2>&1; \
+	  if grep -q "successful proof by k-induction" $(FORMAL_BUILD)/design.log && grep -q "DONE (PASS" $(FORMAL_BUILD)/design.log; then \
+	    echo "formal: dedupe_slot: PASS, proved by k-induction at depth $$(sed -n 's/^depth //p' model/formal/dedupe_slot.sby)"; \
+	  else echo "formal: dedupe_slot: FAIL, see $(FORMAL_BUILD)/design.log"; exit 1; fi
+	@echo "formal: dedupe_slot mutant: proving (limit $(FORMAL_SECONDS) s)"
+	@(cd $(FORMAL_BUILD)/mutant && timeout $(FORMAL_SECONDS) sby -f dedupe_slot.sby) > $(FORMAL_BUILD)/mutant.log 2>&1; \
+	  if grep -q "Assert failed" $(FORMAL_BUILD)/mutant.log && grep -q "DONE (FAIL" $(FORMAL_BUILD)/mutant.log; then \
+	    echo "formal: dedupe_slot mutant: fails as expected, $$(grep -o 'Assert failed.*' $(FORMAL_BUILD)/mutant.log | head -1)"; \
+	  else echo "formal: dedupe_slot mutant: FAIL, the proof did not fail, see $(FORMAL_BUILD)/mutant.log"; exit 1; fi

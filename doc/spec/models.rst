@@ -219,3 +219,15 @@ for every offset in the stated range.
        0 to 6 cycles after the second miss. The back end sends a second completion for the
        second miss.
      - P does not leave on ``pf_*`` before the second completion.
+
+Read-slot proof
+---------------
+
+One rule of the RTL is proved directly, on ``pfe_dedupe_table`` with the macros' read data
+left free. D0 gives the read port to one request a cycle, and a demand-record check takes it
+only in an idle slot, when no completion is held. ``model/formal/dedupe_slot.sv`` asserts that
+D2 never holds a completion and a check together, and that a check that marks a set
+(``dchk_absent``) never sees a completion remove its record (``head_killed``) in the same
+cycle. You run it with ``make formal``, which is part of CI. sby proves both by k-induction at
+depth 8 in a few seconds, and the make target also runs a copy of the RTL in which ``idle``
+ignores a held completion and fails unless that copy's proof fails.
