@@ -194,7 +194,8 @@ Findings after RTL freeze
 =========================
 
 Writing the directed checks for the mutant draws brought two more cases to light by reading the
-RTL. Neither has a failing run, and the RTL stays frozen.
+RTL, and the RTL stays frozen. DR-16 was a fault of the specification. DR-17 cannot occur: a
+directed check that builds the case passes on the frozen RTL, and a proof shows why.
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +216,14 @@ RTL. Neither has a failing run, and the RTL stays frozen.
        Untracked sets).
      - Run: ``+test=directed`` (overflow mark with the page absent and with it in the table)
    * - DR-17
-     - A demand record whose check finds it absent in a full set, in the cycle in which a
-       completion of its page removes it, still marks the set. The set then drops candidates
-       until the mark expires, although its page has arrived.
-     - minor
-     - Open. It costs prefetches for at most 2 x ``FILL_TIMEOUT`` + 1 cycles and never sends
-       a page twice. The mark could be withheld when the head record is removed in the same
-       cycle.
-     - None: no run builds the case
+     - Reading ``dchk_absent``, a demand record whose check finds it absent in a full set, in
+       the cycle in which a completion of its page removes it, seemed to mark the set, which
+       would then drop candidates until the mark expired although its page had arrived.
+     - none
+     - None needed. D0 gives its read slot to one request a cycle, and a check takes it only
+       when no completion is held, so a check and a completion never share D2. A completion
+       that arrives one or more cycles after the record reaches D2 after the check and releases
+       the mark through the list of marks (Dedupe table and issue queue, Untracked sets).
+     - Proof: ``make formal`` (no cycle with a completion and a check in D2, and none in which
+       a marking check's record is removed). Run: ``+test=directed`` (completion at check,
+       completions 1 to 12 cycles after a blocked record)

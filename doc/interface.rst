@@ -507,6 +507,12 @@ each request reaches it.
        finds the page in the table, releases it earlier.
    * - A demand record that cannot be kept (set full, or queue full)
      - The set is marked (``UNTRACKED_MARKS``). The host read is still taken.
+   * - A demand record of P that marks its set, and a completion of P
+     - If the record reached the dedupe table before the completion, and its mark took an entry
+       of the 2-entry list of marks, the completion releases the mark. Candidates into the set
+       are then allocated again once two of its ways are free. A completion in the record's
+       cycle or earlier leaves the mark to time out, and so does any completion when the set
+       was already marked or both list entries were taken.
    * - A completion of a page held in more than one way
      - Every way is cleared, and one latency sample is given.
    * - A completion that matches no entry and no waiting demand record

@@ -118,3 +118,5 @@ Other records:
 - ``mutants-seeds.rst``: sign-off's mutants on the draws of seeds 3 and 17, and the directed
   checks that followed.
 - ``mbist-netlist.rst``: the full MBIST run on the routed netlist.
+- ``dr17-check.rst``: the directed check and the proof showing that review case DR-17 cannot
+  occur.
