@@ -19,8 +19,9 @@ met and `signoff/pending` empty. RTL freeze is at commit `d4691d6`; the RTL has 
 since. The figures below come from run REL unless a row says otherwise; `runs/release-1.0.rst`
 is its record and `runs/signoff-final.txt` holds its sign-off output and worst paths. The release
 rebuilt run R3 exactly (same netlist, same GDS apart from its dates, same figures; `runs/outline-149.rst`). Later commits change
-only the bench and the documents: commit `9660e9d` adds three directed checks, whose function
-checks are in `runs/mutants-seeds.rst`.
+only the bench, the documents and the proofs: commit `9660e9d` adds three directed checks, whose
+function checks are in `runs/mutants-seeds.rst`, and commit `16308a5` adds a directed check and
+`fc4f5eb` a proof showing that review case DR-17 cannot occur (`runs/dr17-check.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,13 +44,14 @@ checks are in `runs/mutants-seeds.rst`.
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | REL, `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | sign-off `size` |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the default draw (one further mutant in each draw was proved equivalent); with the bench of `9660e9d`, seed 3 27 of 30 and 16 of 20, seed 17 25 of 30 and 20 of 20 | REL, sign-off `mutants`; seeds: `runs/mutants-seeds.rst` |
-| coverage | 90% of lines and branches | 100% of lines (1,526), 99.0% of branches (517 of 522); 99.6% (520 of 522) with the bench of `9660e9d` | REL, sign-off `coverage`; `runs/mutants-seeds.rst` |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the default draw (one further mutant in each draw was proved equivalent); with the bench of `16308a5`, the same 28 and 20, seed 3 27 of 30 and 16 of 20, seed 17 25 of 30 and 20 of 20 | REL, sign-off `mutants`; the later bench and the seeds: `runs/dr17-check.rst`, `runs/mutants-seeds.rst` |
+| coverage | 90% of lines and branches | 100% of lines (1,526), 99.0% of branches (517 of 522); 99.6% (520 of 522) with the bench of `9660e9d` and of `16308a5` | REL, sign-off `coverage`; `runs/mutants-seeds.rst`, `runs/dr17-check.rst` |
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model, the Murphi models of the dedupe
-messages and of both pipelines (`make model`), the full-size RTL, the self-checking testbench
+messages and of both pipelines (`make model`), the proof of the dedupe table's read slot
+(`make formal`, in CI), the full-size RTL, the self-checking testbench
 (12 runs, all passing, with the mutant and coverage bars met on the default draw), constraints for
 `func`, `shift` and `mbist`, the flow from RTL to GDS on the L-shaped floorplan at the
 specification's outline (placement, clock tree, hold repair in all three modes, routing, fill, a
@@ -65,19 +67,18 @@ Open, and not failing any check:
 - Sign-off's DRC deck draws 90 of the die's 450 windows a run; five draws, all clean, are
   recorded (`runs/outline-149.rst`), and their union was not counted. The routing check held
   nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
-- Mutants on further draws, with the bench of commit `9660e9d`: seed 3 meets both bars (27 of
-  30, 16 of 20); seed 17 catches 25 of 30, under the bar of 26, and 20 of 20. Its one open
+- Mutants on further draws, with the bench of commit `16308a5` (the same as with `9660e9d`): seed 3
+  meets both bars (27 of 30, 16 of 20); seed 17 catches 25 of 30, under the bar of 26, and 20
+  of 20. Its one open
   survivor, a scrub epoch one cycle longer, shows only in when the scrub clears an entry, which
   the specification does not bound; the others are argued equivalent by reading the RTL, not
   proved (`runs/mutants-seeds.rst`). Two default-draw survivors are argued equivalent, not
-  proved: a BIST read enable stuck at 1 and the demand queue's tail reset value. The new checks
-  pass on the release's synthesized and routed netlists (sign-off `gatesim`, 24 of 24 items).
+  proved: a BIST read enable stuck at 1 and the demand queue's tail reset value. The later bench
+  passes on the release's synthesized and routed netlists (sign-off `gatesim`, 24 of 24 items).
 - The review table gives the full-load limit of the dedupe filter (DR-14): with more than 64
   pages missing at once, repeats can still mark sets.
-- A demand record whose check finds it absent in a full set, in the cycle in which a completion
-  of its page removes it, still marks the set, which then drops candidates until the mark
-  expires. This costs prefetches, not correctness, and no check covers it (DR-17, found by
-  reading the RTL).
+- A set whose mark finds both entries of the list of marks taken is not released by its page's
+  completion and drops candidates until the mark times out, as the specification states.
 - The flow's hold repair after the tree (`flow/hold.tcl`) still frees `test_mode` in `shift` with
   the kit's clock gate models, so its figures differ slightly from sign-off's; the ECO, which
   decides the final figures, times as sign-off does (`runs/flow-vs-signoff-timing.rst`).
@@ -86,12 +87,13 @@ Open, and not failing any check:
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with OpenROAD and
 Yosys (`read_slang` built in), Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3,
-and the Debian package `rumur` for `make model`.
+SymbiYosys (`sby`) with Yices for `make formal`, and the Debian package `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan checks |
+| `make ci` | the test command: the read-slot proof, lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan checks |
 | `make model` | the two Murphi models (outside CI) |
+| `make formal` | the dedupe table's read-slot proof, and a mutant whose proof must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make finish` | clock tree, hold repair, routing, fill, the ECO, GDS and the layout picture |
