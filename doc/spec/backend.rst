@@ -246,3 +246,8 @@ routes those nets globally and in detail. It then fills the rows again, writes t
 its DEF and its netlist ahead of a fresh extraction, and writes that extraction for both
 corners. ``make finish`` streams the GDS from the final DEF; sign-off and the own checks judge
 ``final.odb`` and ``final.gds``.
+
+The block has no spare cells, so a functional change to a released database changes the base
+layers: the changed registers' fan-in cones are synthesized again and placed and routed into
+the database. A change on the metal layers alone would need spare gates and flops, inputs
+tied, placed after global placement of the next full build.

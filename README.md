@@ -79,6 +79,9 @@ Open, and not failing any check:
   pages missing at once, repeats can still mark sets.
 - A set whose mark finds both entries of the list of marks taken is not released by its page's
   completion and drops candidates until the mark times out, as the specification states.
+- The block has no spare cells, so any functional change after release changes the base layers.
+  A metal-only change would need spare cells placed and tied after global placement, in the
+  next full build.
 - The flow's hold repair after the tree (`flow/hold.tcl`) still frees `test_mode` in `shift` with
   the kit's clock gate models, so its figures differ slightly from sign-off's; the ECO, which
   decides the final figures, times as sign-off does (`runs/flow-vs-signoff-timing.rst`).
