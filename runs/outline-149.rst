@@ -432,10 +432,46 @@ four further seeds, each with its own output folder::
      - 90 of 450
      - 0
      - 52,192 in 15 rules
+   * - 5
+     - 90 of 450
+     - 0
+     - 52,699 in 17 rules
+   * - 6
+     - 90 of 450
+     - 0
+     - 52,010 in 19 rules
+   * - 7
+     - 90 of 450
+     - 0
+     - 55,376 in 16 rules
+   * - 8
+     - 90 of 450
+     - 0
+     - 54,912 in 18 rules
+   * - 9
+     - 90 of 450
+     - 0
+     - 54,869 in 17 rules
 
-Every draw passed with no marker that the deck judges, so nothing needed fixing. The five draws
-may overlap and their union was not counted, so together they cover at most 450 windows and
-probably fewer. The markers left unjudged are, over all five draws, mostly via
+Seeds 5 to 9 were run later on release 1.0's GDS, whose geometry is R3's, each at ``-j 3`` in
+about 19 minutes::
+
+  signoff run signoff/buea_pfe.toml -D build=/var/cache/buea_pfe/rel-build -j 3 --only drc --seed 5 --out build/drc-rel-seed5
+
+Every draw passed with no marker that the deck judges, so nothing needed fixing. The draws
+overlap. ``scripts/drc_window_union.py`` tells the windows apart by the centre of their cell
+shapes, which the same window gives in every run (seed 0 of R3 and of release 1.0 gave the same
+90), and counts the distinct ones::
+
+  drc_window_union: build/r3/signoff/drc-seed1/drc: 90 windows, 59 new, 149 so far
+  ...
+  drc_window_union: build/drc-rel-seed9/drc: 90 windows, 6 new, 276 so far
+  drc_window_union: 276 of 450 windows (61.3%)
+
+The ten draws cover 276 of the 450 windows, and the last four added only 11, 7, 4 and 6, so
+further draws add little. No window in the notch, which holds no layout, was drawn. The
+windows never drawn lie mostly along the south edge, where the macro rows stand, and along
+the die's other edges. The markers left unjudged are, over the first five draws, mostly via
 enclosure rules on the upper layers (``V4.M5.AUX.2`` 63,417, ``V7.M8.AUX.2`` 59,304,
 ``V6.M7.AUX.2`` 41,929, ``V2.M3.AUX.2`` 27,858) and ``M1.S.2`` (22,025) and ``LIG.S.4-5``
 (20,063) inside the kit's cells.

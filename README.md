@@ -40,7 +40,7 @@ function checks are in `runs/mutants-seeds.rst`, and commit `16308a5` adds a dir
 | scan chains | 12, lengths within 5% | 12 of 898 to 899 flops (0.1%); all 10,780 flops shift through with the described inversions | REL, `make own-checks` |
 | power in `func` at the workload | no target | 74.6 mW at TT, of which 48.4 mW in the macros (estimate: abstract macro model) | REL, sign-off `power` |
 | static IR drop | at most 3% per rail | 0.95% (6.66 mV) in `func` (sign-off); 2.27% VDD, 1.46% VSS in MBIST (own check, estimate) | REL, sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; DRC deck clean (no judged marker) on 90 of 450 windows (seed 0), and on four further draws (seeds 1 to 4) of R3's GDS, which differs from the release's only in its dates; LVS by tracing metal to cell pins (no LVS deck for the kit) | REL, sign-off `routing`, `drc`, `lvs` |
+| DRC and LVS | clean | 0 router violations; DRC deck clean (no judged marker) on 90 of 450 windows (seed 0), and on nine further draws (seeds 1 to 4 of R3's GDS, which differs from the release's only in its dates, and 5 to 9 of the release's), 276 distinct windows in all; LVS by tracing metal to cell pins (no LVS deck for the kit) | REL, sign-off `routing`, `drc`, `lvs` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | REL, `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 73,138 logic cells, 87,499 in all, 10,782 registers | sign-off `size` |
@@ -64,8 +64,9 @@ Open, and not failing any check:
   in `runs/outline-149.rst`.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
-- Sign-off's DRC deck draws 90 of the die's 450 windows a run; five draws, all clean, are
-  recorded (`runs/outline-149.rst`), and their union was not counted. The routing check held
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run. Ten draws, all clean, cover 276
+  distinct windows (`scripts/drc_window_union.py`, `runs/outline-149.rst`); the rest lie in the
+  notch, which holds no layout, and mostly along the die's edges, and were never drawn. The routing check held
   nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
 - Mutants on further draws, with the bench of commit `16308a5` (the same as with `9660e9d`): seed 3
   meets both bars (27 of 30, 16 of 20); seed 17 catches 25 of 30, under the bar of 26, and 20
