@@ -468,6 +468,10 @@ shapes, which the same window gives in every run (seed 0 of R3 and of release 1.
   drc_window_union: build/drc-rel-seed9/drc: 90 windows, 6 new, 276 so far
   drc_window_union: 276 of 450 windows (61.3%)
 
+The script fails when a window cannot be identified, as it did on a GDS holding only a
+boundary box (``FAIL, ... no cell shapes, so the window cannot be identified``), and when a
+folder has no window or two windows of one run give the same key.
+
 The ten draws cover 276 of the 450 windows, and the last four added only 11, 7, 4 and 6, so
 further draws add little. No window in the notch, which holds no layout, was drawn. The
 windows never drawn lie mostly along the south edge, where the macro rows stand, and along
