@@ -18,8 +18,8 @@ applicable), `READBACK PASS` and every own check passing, with both goals of the
 met and `signoff/pending` empty. RTL freeze is at commit `d4691d6`; the RTL has not changed
 since. The figures below come from run REL unless a row says otherwise; `runs/release-1.0.rst`
 is its record and `runs/signoff-final.txt` holds its sign-off output and worst paths. The release
-rebuilt run R3 exactly (same netlist, same GDS apart from its dates, same figures; `runs/outline-149.rst`). Later commits change
-only the bench, the documents and the proofs: commit `9660e9d` adds three directed checks, whose
+rebuilt run R3 exactly (same netlist, same GDS apart from its dates, same figures;
+`runs/outline-149.rst`). Later commits change only the bench, the documents and the proofs: commit `9660e9d` adds three directed checks, whose
 function checks are in `runs/mutants-seeds.rst`, and commit `16308a5` adds a directed check and
 `fc4f5eb` a proof showing that review case DR-17 cannot occur (`runs/dr17-check.rst`).
 
@@ -65,17 +65,18 @@ Open, and not failing any check:
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
 - Sign-off's DRC deck draws 90 of the die's 450 windows a run. Ten draws, all clean, cover 276
-  distinct windows (`scripts/drc_window_union.py`, `runs/outline-149.rst`); the rest lie in the
-  notch, which holds no layout, and mostly along the die's edges, and were never drawn. The routing check held
-  nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
-- Mutants on further draws, with the bench of commit `16308a5` (the same as with `9660e9d`): seed 3
-  meets both bars (27 of 30, 16 of 20); seed 17 catches 25 of 30, under the bar of 26, and 20
-  of 20. Its one open
-  survivor, a scrub epoch one cycle longer, shows only in when the scrub clears an entry, which
-  the specification does not bound; the others are argued equivalent by reading the RTL, not
-  proved (`runs/mutants-seeds.rst`). Two default-draw survivors are argued equivalent, not
-  proved: a BIST read enable stuck at 1 and the demand queue's tail reset value. The later bench
-  passes on the release's synthesized and routed netlists (sign-off `gatesim`, 24 of 24 items).
+  distinct windows (`scripts/drc_window_union.py`, `runs/outline-149.rst`). The windows never
+  drawn are those of the notch, which hold no layout, and others mostly along the die's edges.
+  The routing check held nets with the trunk rule to the LEF's spacing, not to the rule's
+  double spacing.
+- Mutants on further draws, with the bench of commit `16308a5` (the same as with `9660e9d`):
+  seed 3 meets both bars (27 of 30, 16 of 20); seed 17 catches 25 of 30, under the bar of 26,
+  and 20 of 20. Its one open survivor, a scrub epoch one cycle longer, shows only in when the
+  scrub clears an entry, which the specification does not bound; the others are argued
+  equivalent by reading the RTL, not proved (`runs/mutants-seeds.rst`). Two default-draw
+  survivors are argued equivalent, not proved: a BIST read enable stuck at 1 and the demand
+  queue's tail reset value. The later bench passes on the release's synthesized and routed
+  netlists (sign-off `gatesim`, 24 of 24 items).
 - The review table gives the full-load limit of the dedupe filter (DR-14): with more than 64
   pages missing at once, repeats can still mark sets.
 - A set whose mark finds both entries of the list of marks taken is not released by its page's
