@@ -19,9 +19,11 @@ met and `signoff/pending` empty. RTL freeze is at commit `d4691d6`; the RTL has 
 since. The figures below come from run REL unless a row says otherwise; `runs/release-1.0.rst`
 is its record and `runs/signoff-final.txt` holds its sign-off output and worst paths. The release
 rebuilt run R3 exactly (same netlist, same GDS apart from its dates, same figures;
-`runs/outline-149.rst`). Later commits change only the bench, the documents and the proofs: commit `9660e9d` adds three directed checks, whose
-function checks are in `runs/mutants-seeds.rst`, and commit `16308a5` adds a directed check and
-`fc4f5eb` a proof showing that review case DR-17 cannot occur (`runs/dr17-check.rst`).
+`runs/outline-149.rst`). Later commits change only the bench, the documents, the proofs and
+the record scripts, none of which the flow reads. Commit `9660e9d` adds three directed checks,
+whose function checks are in `runs/mutants-seeds.rst`, and commits `16308a5` and `fc4f5eb` add
+a directed check and a proof showing that review case DR-17 cannot occur
+(`runs/dr17-check.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
