@@ -5,9 +5,11 @@ SHELL := /bin/bash
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/buea_pfe.toml
+GRADE_CONFIG := signoff/buea_pfe_950.toml
 SIGNOFF_CORES ?= 8
 # --release holds the run to the release bars, with nothing pending
 SIGNOFF_FLAGS ?= --release
+GRADE_SIGNOFF_FLAGS ?= --release
 
 -include mk/bench.mk
 -include mk/model.mk
@@ -16,30 +18,41 @@ SIGNOFF_FLAGS ?= --release
 -include mk/views.mk
 -include mk/checks.mk
 
-.PHONY: help lock check-sources ci signoff-function signoff-early signoff
+.PHONY: help lock grades grades-check ci signoff-function signoff-early signoff
 
 help:
-	@echo "make ci              what CI runs: the read-slot proof, lock, design, bench, coverage, mutants, the flow through placement, early sign-off, placed checks"
+	@echo "make ci              what CI runs: the grade file check, the read-slot proof, lock, design, bench, coverage, mutants, the flow through placement, early sign-off, placed checks"
 	@echo "make signoff         every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make model           the Murphi models (needs rumur)"
 	@echo "make formal          the dedupe table's read-slot proof and its failing mutant (needs sby)"
 	@echo "make cases           regenerate tests/cases from the reference model"
+	@echo "make grades          write the 950 MHz grade's design file from design.json"
 
 lock:
 	signoff lock
 
+# The grade's design file is design.json with the grade's period and constraint file
+grades:
+	python3 scripts/grade_design.py --grade 950 --out design_950.json
+
+grades-check:
+	python3 scripts/grade_design.py --grade 950 --out design_950.json --check
+
 # run the function checks that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_950
 
 # constraints and taps on the globally placed database
 signoff-early: $(BUILD)/flow/global.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/global.odb --out $(BUILD)/signoff/early
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/global.odb --out $(BUILD)/signoff/early_950
 
-ci: formal signoff-function flow-ci signoff-early
+ci: grades-check formal signoff-function flow-ci signoff-early
 
 # every stage to GDS and the views, then the whole sign-off, the views' read-back and the own checks
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe_950
 	$(MAKE) views-check
 	$(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb

@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_850.sdc",
       "constraints/clocks_core.sdc",
       "constraints/mode_func.sdc",
       "constraints/environment.sdc",

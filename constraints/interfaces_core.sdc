@@ -42,12 +42,12 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # AXI clock phase, south edge
-# The chip's AXI master samples it on clk, so it gets the AXI interface's outside share of the cycle (45%, 530 ps).
+# The chip's AXI master samples it on clk and takes 530 ps outside the block at either grade.
 set_output_delay {*}$core -max 530 [get_ports axi_clk_phase]
 set_output_delay {*}$core -min 0 [get_ports axi_clk_phase]
 
 # Memory BIST handshake, south edge
-# The chip's test controller beyond the south edge takes half the cycle, like the back end.
+# The chip's test controller beyond the south edge takes 590 ps at either grade, like the far back end.
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_input_delay {*}$core -max 590 [get_ports bist_start]
 set_input_delay {*}$core -min 0 [get_ports bist_start]

@@ -25,5 +25,5 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 
-# The period is given here because the sign-off SDC sets it through a variable.
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The period comes on make's command line from the grade that the flow closes at (mk/flow.mk).
+export ABC_CLOCK_PERIOD_IN_PS

@@ -20,7 +20,7 @@ BACKEND_FAST_LIBS = $(call backend_libs,FF)
 BACKEND_TYPICAL_LIBS = $(call backend_libs,TT)
 
 # Constraint files of each mode, in the sign-off configuration's order
-backend_mode_sdc = $(shell python3 -c "import tomllib; modes = tomllib.load(open('signoff/buea_pfe.toml', 'rb'))['mode']; print(' '.join(next(m['sdc'] for m in modes if m['name'] == '$(1)')))")
+backend_mode_sdc = $(shell python3 scripts/mode_sdc.py $(FLOW_CONFIG) $(1))
 BACKEND_SDC_SHIFT = $(abspath $(call backend_mode_sdc,shift))
 
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_SDC_SHIFT="$(BACKEND_SDC_SHIFT)" \

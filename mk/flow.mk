@@ -22,9 +22,12 @@ FLOW_GROWTH := 0.113
 
 # Sources
 FLOW_RTL := rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-flow_mode_sdc = $(shell python3 -c "import tomllib; modes = tomllib.load(open('signoff/buea_pfe.toml', 'rb'))['mode']; print(' '.join(next(m['sdc'] for m in modes if m['name'] == '$(1)')))")
+# The flow closes at the 950 MHz grade, so that the one layout serves the grade and the product.
+FLOW_CONFIG := signoff/buea_pfe_950.toml
+flow_mode_sdc = $(shell python3 scripts/mode_sdc.py $(FLOW_CONFIG) $(1))
 FLOW_SDC_FUNC := $(call flow_mode_sdc,func)
 FLOW_SDC_MBIST := $(call flow_mode_sdc,mbist)
+FLOW_PERIOD_PS := $(shell sed -n 's/^set clk_period //p' $(firstword $(FLOW_SDC_FUNC)))
 FLOW_TCL := flow/load.tcl
 
 FLOW_ENV := FLOW_SCRIPTS=$(abspath flow) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) \
@@ -65,7 +68,7 @@ global: $(FLOW_DIR)/global.odb
 place: $(FLOW_DIR)/placed.odb
 
 $(FLOW_DIR)/hash/synth.sha: FORCE
-	$(call flow_hash,$(FLOW_RTL) flow/config.mk $(FLOW_SDC_FUNC),$(FLOW_SYNTH_VT) $(FLOW_DONT_USE) $(FLOW_RTL))
+	$(call flow_hash,$(FLOW_RTL) flow/config.mk $(FLOW_SDC_FUNC),$(FLOW_SYNTH_VT) $(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_PERIOD_PS))
 
 $(FLOW_DIR)/hash/floorplan.sha: FORCE
 	$(call flow_hash,flow/floorplan.tcl $(FLOW_TCL),$(FLOW_FLOOR_HEIGHT) $(FLOW_GROWTH) $(FLOW_VT))
@@ -90,7 +93,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/hash/synth.sha
 	@echo "flow: synthesis"
 	@start=$$(date +%s); \
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR)/orfs \
-	  SDC_FILE=$(FLOW_DIR)/func.sdc NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT="$(FLOW_SYNTH_VT)" \
+	  SDC_FILE=$(FLOW_DIR)/func.sdc ABC_CLOCK_PERIOD_IN_PS=$(FLOW_PERIOD_PS) NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT="$(FLOW_SYNTH_VT)" \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" clean_synth synth > $(FLOW_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }; \
 	echo "flow: synthesis took $$(( $$(date +%s) - start )) s"

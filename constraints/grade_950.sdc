@@ -1,0 +1,4 @@
+# 950 MHz speed grade
+
+# Set the core clock period in ps, which every mode on clk and axi_clk derives from
+set clk_period 1052
