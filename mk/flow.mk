@@ -130,3 +130,12 @@ flow-ci: $(FLOW_DIR)/global.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+# Setup endpoints at the slow corner in func by slack bin and path class, on a placed stage
+# (global before timing repair, placed after it), with parasitics estimated from placement
+REPORT_CLASSES_STAGE ?= placed
+REPORT_CLASSES_CEILING_PS ?= 50
+.PHONY: report-classes
+report-classes:
+	$(call flow_stage,report_classes,REPORT_STAGE=$(REPORT_CLASSES_STAGE) REPORT_MODE=func REPORT_CEILING_PS=$(REPORT_CLASSES_CEILING_PS),_$(REPORT_CLASSES_STAGE))
+	@sed -n '/^SLACK BINS/,$$p' $(FLOW_DIR)/logs/report_classes_$(REPORT_CLASSES_STAGE).log
