@@ -77,19 +77,30 @@ module pfe_stream_table
   end
 
   // S2: lookup
-  logic              s2_valid;
-  logic [PAGE_W-1:0] s2_page;
-  logic [TIME_W-1:0] s2_time;
+  logic                                s2_valid;
+  logic [PAGE_W-1:0]                   s2_page;
+  logic [TIME_W-1:0]                   s2_time;
+  logic [TIME_W-1:AGE_LONG_LOG]        s2_time_upper_prior;
+  logic [AGE_LONG_LOG-1:AGE_SHORT_LOG] s2_time_middle_prior;
+  logic                                s2_time_middle_zero;
 
+  // The age compares in S2 need the upper parts of the read time less one, so those are
+  // formed here from s1_time. The reset values match s2_time = 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
       s2_page <= '0;
       s2_time <= '0;
+      s2_time_upper_prior <= '1;
+      s2_time_middle_prior <= '1;
+      s2_time_middle_zero <= 1'b1;
     end else begin
       s2_valid <= s1_valid;
       s2_page <= s1_page;
       s2_time <= s1_time;
+      s2_time_upper_prior <= s1_time[TIME_W-1:AGE_LONG_LOG] - 1'b1;
+      s2_time_middle_prior <= s1_time[AGE_LONG_LOG-1:AGE_SHORT_LOG] - 1'b1;
+      s2_time_middle_zero <= s1_time[AGE_LONG_LOG-1:AGE_SHORT_LOG] == '0;
     end
   end
 
@@ -222,6 +233,9 @@ module pfe_stream_table
       .lookup_tag(s2_page[PAGE_W-1:PAGE_W-REGION_TAG_W]),
       .busy(busy_s2[w]),
       .lookup_time(s2_time),
+      .lookup_upper_prior(s2_time_upper_prior),
+      .lookup_middle_prior(s2_time_middle_prior),
+      .lookup_middle_zero(s2_time_middle_zero),
       .hit(way_hit[w]),
       .hit_entry(way_entry[w]),
       .way_valid(way_valid[w]),
