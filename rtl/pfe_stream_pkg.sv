@@ -67,32 +67,11 @@ package pfe_stream_pkg;
   endfunction
 
   // inter-arrival average after one sample, in eighths of a cycle
-  // The timed sum avg - avg / 8 + sample is formed as avg + ~(avg >> 3) + read_time + ~last_time
-  // + 2 in two carry-save levels and one adder, with the sample's wrap modulo 2^20 added at bit
-  // TIME_W. The read time joins at the second level because it is the late input.
   function automatic logic [AVG_W-1:0] moved_average(input logic [TIME_W-1:0] read_time, input logic [TIME_W-1:0] last_time,
                                                      input logic [AVG_W-1:0] avg, input logic timed);
     logic [TIME_W-1:0] sample;
-    logic              wrap;
-    logic [AVG_W-1:0]  kept;
-    logic [AVG_W-1:0]  less_last;
-    logic [AVG_W-1:0]  now_term;
-    logic [AVG_W-1:0]  first_sum;
-    logic [AVG_W-1:0]  first_carry;
-    logic [AVG_W-1:0]  second_sum;
-    logic [AVG_W-1:0]  second_carry;
     sample = read_time - last_time;
-    wrap = read_time < last_time;
-    kept = ~(avg >> 3);
-    less_last = ~AVG_W'(last_time);
-    now_term = {{(AVG_W-TIME_W-1){1'b0}}, wrap, read_time};
-    first_sum = avg ^ kept ^ less_last;
-    first_carry = {(avg[AVG_W-2:0] & kept[AVG_W-2:0]) | (avg[AVG_W-2:0] & less_last[AVG_W-2:0])
-                   | (kept[AVG_W-2:0] & less_last[AVG_W-2:0]), 1'b1};
-    second_sum = first_sum ^ first_carry ^ now_term;
-    second_carry = {(first_sum[AVG_W-2:0] & first_carry[AVG_W-2:0]) | (first_sum[AVG_W-2:0] & now_term[AVG_W-2:0])
-                    | (first_carry[AVG_W-2:0] & now_term[AVG_W-2:0]), 1'b1};
-    moved_average = timed ? second_sum + second_carry : {sample, 3'b000};
+    moved_average = timed ? avg - (avg >> 3) + AVG_W'(sample) : {sample, 3'b000};
   endfunction
 
   // tag macro word, bit 63 first
