@@ -97,3 +97,53 @@ formal:
 	  if grep -q "Assert failed" $(FORMAL_BUILD)/mutant.log && grep -q "DONE (FAIL" $(FORMAL_BUILD)/mutant.log; then \
 	    echo "formal: dedupe_slot mutant: fails as expected, $$(grep -o 'Assert failed.*' $(FORMAL_BUILD)/mutant.log | head -1)"; \
 	  else echo "formal: dedupe_slot mutant: FAIL, the proof did not fail, see $(FORMAL_BUILD)/mutant.log"; exit 1; fi
+
+# Timing equivalence of the stream table against release 1.0
+# The release sources come from git with every stream module and package renamed, so both
+# copies elaborate side by side. The proof cuts the modules in STREAM_CUT out of both copies,
+# which is only sound while they and the packages are unchanged. The mutant swaps the borrow
+# of the long age class for the short one, and a bounded run from reset must find the difference.
+STREAM_RELEASE := f8d99c7f1b73da0b7408e8c3c1c0975b9fd821db
+STREAM_FORMAL_BUILD := build/formal_stream
+STREAM_UNITS := pfe_stream_pkg pfe_stream_way pfe_stream_update pfe_stream_candidate pfe_stream_victim \
+  pfe_carry_table pfe_distance_ctrl pfe_stride_history pfe_feedback_table pfe_stream_table
+STREAM_RENAME := s/\b(pfe_stream_(pkg|way|update|candidate|victim|table)|pfe_carry_table|pfe_distance_ctrl|pfe_stride_history|pfe_feedback_table)\b/\1_release/g
+STREAM_CUT := pfe_pkg pfe_stream_pkg pfe_sram_128x64 pfe_clock_gate pfe_stream_update pfe_stream_candidate \
+  pfe_stream_victim pfe_carry_table pfe_distance_ctrl pfe_stride_history pfe_feedback_table
+STREAM_MUTANT := s/assign long_recent = middle_borrow ? upper_prior : upper_same;/assign long_recent = low_borrow ? upper_prior : upper_same;/
+STREAM_SECONDS := 1800
+
+.PHONY: formal-stream
+
+formal: formal-stream
+
+formal-stream:
+	@command -v sby >/dev/null || { echo "formal: sby not found"; exit 1; }
+	@for unit in $(STREAM_CUT); do \
+	  git diff --quiet $(STREAM_RELEASE) -- rtl/$$unit.sv || { echo "formal: stream: FAIL, rtl/$$unit.sv changed since the release, so the proof must not cut it"; exit 1; }; \
+	done
+	@rm -rf $(STREAM_FORMAL_BUILD)
+	@for run in design mutant; do \
+	  mkdir -p $(STREAM_FORMAL_BUILD)/$$run; \
+	  cp rtl/pfe_pkg.sv rtl/pfe_sram_128x64.sv rtl/pfe_clock_gate.sv model/formal/stream_timing_equiv.sv \
+	    model/formal/stream_timing_equiv.sby $(STREAM_FORMAL_BUILD)/$$run/; \
+	  for unit in $(STREAM_UNITS); do \
+	    git show $(STREAM_RELEASE):rtl/$$unit.sv > $(STREAM_FORMAL_BUILD)/$$run/$$unit.release || exit 1; \
+	  done; \
+	  for unit in $(STREAM_UNITS); do sed -E '$(STREAM_RENAME)' $(STREAM_FORMAL_BUILD)/$$run/$$unit.release; done \
+	    > $(STREAM_FORMAL_BUILD)/$$run/stream_release.sv; \
+	  for unit in $(STREAM_UNITS); do cat rtl/$$unit.sv; done > $(STREAM_FORMAL_BUILD)/$$run/stream_design.sv; \
+	done
+	@sed -i '$(STREAM_MUTANT)' $(STREAM_FORMAL_BUILD)/mutant/stream_design.sv
+	@if cmp -s $(STREAM_FORMAL_BUILD)/mutant/stream_design.sv $(STREAM_FORMAL_BUILD)/design/stream_design.sv; then \
+	  echo "formal: stream mutant: FAIL, edit changed nothing"; exit 1; fi
+	@echo "formal: stream_timing_equiv: proving (limit $(STREAM_SECONDS) s)"
+	@(cd $(STREAM_FORMAL_BUILD)/design && timeout $(STREAM_SECONDS) sby -f stream_timing_equiv.sby prove) > $(STREAM_FORMAL_BUILD)/design.log 2>&1; \
+	  if grep -q "successful proof by k-induction" $(STREAM_FORMAL_BUILD)/design.log && grep -q "DONE (PASS" $(STREAM_FORMAL_BUILD)/design.log; then \
+	    echo "formal: stream_timing_equiv: PASS, proved by k-induction at depth $$(sed -n 's/^prove: depth //p' model/formal/stream_timing_equiv.sby)"; \
+	  else echo "formal: stream_timing_equiv: FAIL, see $(STREAM_FORMAL_BUILD)/design.log"; exit 1; fi
+	@echo "formal: stream_timing_equiv mutant: bounded run (limit $(STREAM_SECONDS) s)"
+	@(cd $(STREAM_FORMAL_BUILD)/mutant && timeout $(STREAM_SECONDS) sby -f stream_timing_equiv.sby bounded) > $(STREAM_FORMAL_BUILD)/mutant.log 2>&1; \
+	  if grep -q "Assert failed" $(STREAM_FORMAL_BUILD)/mutant.log && grep -q "DONE (FAIL" $(STREAM_FORMAL_BUILD)/mutant.log; then \
+	    echo "formal: stream_timing_equiv mutant: fails as expected, $$(grep -o 'BMC failed.*\|Assert failed.*' $(STREAM_FORMAL_BUILD)/mutant.log | head -1)"; \
+	  else echo "formal: stream_timing_equiv mutant: FAIL, the proof did not fail, see $(STREAM_FORMAL_BUILD)/mutant.log"; exit 1; fi
