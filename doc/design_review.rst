@@ -227,3 +227,71 @@ directed check that builds the case passes on the frozen RTL, and a proof shows 
      - Proof: ``make formal`` (no cycle with a completion and a check in D2, and none in which
        a marking check's record is removed). Run: ``+test=directed`` (completion at check,
        completions 1 to 12 cycles after a blocked record)
+
+Review of the 950 MHz speed grade
+=================================
+
+The plan for the 950 MHz grade was reviewed in the same way, against the requirements, the
+grade's section of the plan, the grade's limits and the built release, for faults at the limits
+and at mode changes when one layout is signed off at two periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The integration notes gave the chip 3% of the supply less the block's own drop taken at
+       850 MHz (MBIST 14.29 mV in the block, 4.6 mV left to the chip). At 1.052 ns the
+       block's drop and the chip grid's drop from the same current both rise by up to 11.8%,
+       to about 21 mV (3.35%).
+     - serious
+     - The chip's share is taken from the block's figures at 1.052 ns and stated in the
+       integration notes as valid for both grades. If the share left is too small, MBIST runs
+       in more groups.
+     - Sign-off ``ir`` of ``buea_pfe_950``, own MBIST IR check at 1.052 ns, integration notes
+       (planned)
+   * - DR-19
+     - ``FILL_TIMEOUT`` counts cycles. Its reset value covers 154 us at 850 MHz but 137.8 us
+       at 950 MHz, so a back end whose fills take 145 us meets the document yet sees its page
+       sent twice at the grade.
+     - serious
+     - The specification (Conditions on the flash back end), the interface's register table
+       and the integration notes state the time that the reset value covers at each grade
+       and how to program ``FILL_TIMEOUT`` from the back end's maximum fill latency and the
+       clock period.
+     - Documents. Run: ``+test=dedupe +seed=2`` (late completion) passes with
+       ``+period_ns=1.176`` and ``+period_ns=1.052`` (sign-off ``bench`` of both
+       configurations)
+   * - DR-20
+     - Changed RTL redraws the mutants. A survivor listed in the pending list while the bar is
+       met leaves a row under which nothing fails, which fails sign-off. Survivors below the
+       bar cannot get a better test while the testbench is locked, so ``--release`` cannot
+       pass.
+     - serious
+     - Survivors within the bar go in the run record, not the pending list. A better test is
+       added in a new bench file that only adds checks, and the locked files stay unchanged.
+     - Sign-off ``mutants`` of both configurations (planned)
+   * - DR-21
+     - The plan gave ``pf_*`` 427 ps less the clock's insertion delay. Port budgets count from
+       the registers' mean clock arrival, so the insertion cancels and the budget is 427 ps
+       less the launching pin's offset from the mean.
+     - minor
+     - Sentence corrected (Timing constraints, Port budgets).
+     - Sign-off ``slack`` and ``clocks`` of ``buea_pfe_950`` (planned)
+   * - DR-22
+     - With the grade's misses listed, ``signoff run --release`` on it ends in FAIL and
+       ``make signoff`` stops before the read-back and the own checks.
+     - minor
+     - In that case the grade runs without ``--release`` (``GRADE_SIGNOFF_FLAGS``) and the
+       product keeps it.
+     - ``make signoff`` (planned)
+
+The budget reasons that the product's constraints gave as shares of the 850 MHz cycle
+(``axi_clk_phase`` 45%, the BIST and scan pins half a cycle) are now stated in ps, which hold
+at both grades, and a stale note in the constraints chapter about a ``clk`` register driving the
+AXI handshake outputs was replaced by what the RTL does.

@@ -216,6 +216,12 @@ specification. After reset the block clears its memories for 128 cycles and then
 prefetches for one ``FILL_TIMEOUT``. Program ``FILL_TIMEOUT`` for your back end early, since the
 running hold-off reads it.
 
+``FILL_TIMEOUT`` counts ``clk`` cycles, so program it for the grade that the part runs at.
+It must be at least the back end's maximum fill latency divided by the ``clk`` period, plus 64.
+The reset value, 131,072 cycles, covers fills of up to 154.0 us at 850 MHz and 137.8 us at
+950 MHz. A back end whose fills take up to 145 us therefore needs at least 137,897 cycles at
+950 MHz, and that value also serves the product at 850 MHz.
+
 Timing
 ======
 

@@ -347,7 +347,8 @@ Every register is 32 bits at a word-aligned byte address.
      - RW
      - 0x00020000
      - [23:0] scrub timeout and hold-off length in ``clk`` cycles. Must be at least the back
-       end's maximum fill latency + 64
+       end's maximum fill latency in ``clk`` cycles + 64. The reset value covers 154.0 us of
+       fill latency at 850 MHz and 137.8 us at 950 MHz
    * - 0x010
      - ``BIST_RESULT``
      - RO

@@ -199,9 +199,14 @@ meet three conditions.
 Maximum fill latency
    The back end must complete every fill on ``cpl_*`` within ``FILL_TIMEOUT`` - 64 cycles of
    its request. For a prefetch the time runs from the handshake on ``pf_*``, and for a demand
-   fill from the host read that missed. At the reset value of ``FILL_TIMEOUT`` (131,072
-   cycles) that is 131,008 cycles, or 154 us at 850 MHz. If your back end can take longer,
-   program ``FILL_TIMEOUT`` before traffic starts.
+   fill from the host read that missed. ``FILL_TIMEOUT`` counts ``clk`` cycles, so the time
+   that it covers depends on the grade. At its reset value (131,072 cycles) the limit is
+   131,008 cycles, which is 154.0 us at 850 MHz (1.176 ns) and 137.8 us at the 950 MHz grade
+   (1.052 ns). If your back end can take longer, program ``FILL_TIMEOUT`` before traffic
+   starts to at least the back end's maximum fill latency divided by the ``clk`` period, plus
+   64, rounded up. For example, a back end whose fills take at most 145 us needs at least
+   123,364 cycles at 850 MHz and 137,897 cycles at 950 MHz, so the reset value serves it at
+   850 MHz only. A value programmed for the 950 MHz grade also serves the product.
 
 Merge rule
    The back end must merge a request for a page that it is already fetching into that fill,

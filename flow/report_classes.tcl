@@ -3,7 +3,15 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-load_stage $stage
+
+# Read a placed stage with ideal clocks, or a database after the tree with propagated ones
+if {[info exists ::env(REPORT_DB)]} {
+  read_libraries
+  read_db $::env(REPORT_DB)
+  set ::clock_tree_built 1
+} else {
+  load_stage $stage
+}
 read_mode_constraints $mode
 set_parasitics_model
 estimate_parasitics -placement
@@ -118,4 +126,55 @@ foreach item $order {
   set key [lindex $item 0]
   lassign [dict get $classes $key] worst count depth family tns
   puts [format "  %+8.1f %6d %10.1f %5d  %-60s %s" $worst $count $tns $depth $key $family]
+}
+
+# Report the worst path of each port group with the register's clock arrival
+# Port budgets count from the registers' mean clock arrival, so the launching or capturing
+# register's own arrival against that mean is what the port path gains or loses.
+puts "PORT PATHS $stage $mode"
+puts [format "  %-12s %-4s %8s %9s  %s" group dir "slack" "clock ps" "register"]
+set groups {host_rd in host_rd_ready out fb in cpl in pf out pf_ready in axi in axi out axi_clk_phase out bist_start in bist out}
+foreach {group direction} $groups {
+  if {$direction eq "in"} {
+    set ports [get_ports -quiet "${group}*" -filter "direction == input"]
+    if {$group eq "pf_ready" || $group eq "bist_start"} {
+      set ports [get_ports $group]
+    }
+    if {$group eq "pf"} {
+      set ports {}
+    }
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set found [find_timing_paths -path_delay max -from $ports -group_path_count 1]
+  } else {
+    set ports [get_ports -quiet "${group}*" -filter "direction == output"]
+    if {$group eq "host_rd_ready" || $group eq "axi_clk_phase"} {
+      set ports [get_ports $group]
+    } elseif {$group eq "axi"} {
+      set ports [get_ports -quiet axi_* -filter "direction == output"]
+    }
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set found [find_timing_paths -path_delay max -to $ports -group_path_count 1]
+  }
+  if {[llength $found] == 0} {
+    puts [format "  %-12s %-4s %8s" $group $direction "no path"]
+    continue
+  }
+  set end [lindex $found 0]
+  set slack [expr {[$end slack] * 1e12}]
+  if {$direction eq "in"} {
+    set register [get_full_name [get_property $end endpoint]]
+    set clock_pin [get_pins -quiet [regsub {/[^/]+$} $register {}]/CLK]
+  } else {
+    set register [get_full_name [get_property $end startpoint]]
+    set clock_pin [get_pins -quiet [regsub {/[^/]+$} $register {}]/CLK]
+  }
+  set arrival "n/a"
+  if {[llength $clock_pin] == 1 && [info exists ::clock_tree_built]} {
+    set arrival [format "%.1f" [get_property $clock_pin arrival_max_rise]]
+  }
+  puts [format "  %-12s %-4s %+8.1f %9s  %s" $group $direction $slack $arrival $register]
 }

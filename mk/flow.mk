@@ -133,9 +133,11 @@ flow-clean:
 
 # Setup endpoints at the slow corner in func by slack bin and path class, on a placed stage
 # (global before timing repair, placed after it), with parasitics estimated from placement
+# A database after the tree is named by REPORT_CLASSES_DB, and its clocks are then propagated.
 REPORT_CLASSES_STAGE ?= placed
 REPORT_CLASSES_CEILING_PS ?= 50
+REPORT_CLASSES_DB ?=
 .PHONY: report-classes
 report-classes:
-	$(call flow_stage,report_classes,REPORT_STAGE=$(REPORT_CLASSES_STAGE) REPORT_MODE=func REPORT_CEILING_PS=$(REPORT_CLASSES_CEILING_PS),_$(REPORT_CLASSES_STAGE))
+	$(call flow_stage,report_classes,REPORT_STAGE=$(REPORT_CLASSES_STAGE) REPORT_MODE=func REPORT_CEILING_PS=$(REPORT_CLASSES_CEILING_PS) $(if $(REPORT_CLASSES_DB),REPORT_DB=$(abspath $(REPORT_CLASSES_DB))),_$(REPORT_CLASSES_STAGE))
 	@sed -n '/^SLACK BINS/,$$p' $(FLOW_DIR)/logs/report_classes_$(REPORT_CLASSES_STAGE).log

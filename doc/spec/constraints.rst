@@ -1,7 +1,8 @@
 Timing constraints
 ==================
 
-The block is timed in three modes, each with its own set of SDC files under ``constraints/``.
+The block is timed in three modes, each with its own set of SDC files under ``constraints/``,
+and signed off at two speed grades on one layout: the 850 MHz product and the 950 MHz grade.
 Times are in ps and capacitances in fF, the units of the ASAP7 libraries. Every file can be read
 by OpenSTA and OpenROAD, in the order listed below, after the netlist is linked.
 
@@ -12,11 +13,18 @@ by OpenSTA and OpenROAD, in the order listed below, after the netlist is linked.
    * - Mode
      - Files, in order
    * - func
-     - ``clocks_core.sdc``, ``mode_func.sdc``, ``environment.sdc``, ``reset.sdc``, ``interfaces_core.sdc``
+     - ``grade_850.sdc`` or ``grade_950.sdc``, ``clocks_core.sdc``, ``mode_func.sdc``,
+       ``environment.sdc``, ``reset.sdc``, ``interfaces_core.sdc``
    * - shift
      - ``clocks_shift.sdc``, ``mode_shift.sdc``, ``environment.sdc``, ``reset.sdc``, ``interfaces_shift.sdc``
    * - mbist
-     - ``clocks_core.sdc``, ``mode_mbist.sdc``, ``environment.sdc``, ``reset.sdc``, ``interfaces_core.sdc``
+     - ``grade_850.sdc`` or ``grade_950.sdc``, ``clocks_core.sdc``, ``mode_mbist.sdc``,
+       ``environment.sdc``, ``reset.sdc``, ``interfaces_core.sdc``
+
+The grade file sets ``clk_period`` and nothing else, so the two grades differ only in the period
+of ``clk`` and of the clock divided from it. The sign-off configurations name the grade file
+through their ``grade`` variable, and the flow closes the layout at the 950 MHz grade so that the
+same database serves both. Shift does not depend on the grade.
 
 The order matters because the port budgets are measured from the clock tree. The interface
 files place each budget against the mean clock arrival at the registers, found by
@@ -28,13 +36,14 @@ the budgets follow the tree.
 Clocks
 ------
 
-``clk`` is defined on the ``clk`` pin with a period of 1,176 ps. ``axi_clk`` is a generated
-clock on the ``GCLK`` pin of the AXI clock gate (``u_clock.u_gate.u_icg``). The gate passes
-every second ``clk`` pulse whole, so ``axi_clk`` is defined by the master's edges 1, 2 and 5.
-It rises with every second ``clk`` rising edge and falls 588 ps later, and its period is
-2,352 ps. Both clocks come from one pin, so every path between them is timed as synchronous,
-with 1,176 ps between a launch on one and the next capture on the other. There are no clock
-groups and no asynchronous clocks.
+``clk`` is defined on the ``clk`` pin with the grade's period, 1,176 ps for the product and
+1,052 ps for the 950 MHz grade, and a 50% duty cycle. ``axi_clk`` is a generated clock on the
+``GCLK`` pin of the AXI clock gate (``u_clock.u_gate.u_icg``). The gate passes every second
+``clk`` pulse whole, so ``axi_clk`` is defined by the master's edges 1, 2 and 5. It rises with
+every second ``clk`` rising edge and falls half a ``clk`` period later, and its period is twice
+that of ``clk`` (2,352 ps or 2,104 ps). Both clocks come from one pin, so every path between
+them is timed as synchronous, with one ``clk`` period between a launch on one and the next
+capture on the other. There are no clock groups and no asynchronous clocks.
 
 In shift, ``scan_clk`` is defined on the ``clk`` pin with a period of 10,000 ps, and
 ``axi_clk`` is not defined. ``test_mode`` holds every clock gate open, so the AXI registers and
@@ -88,7 +97,11 @@ Port budgets
 A budget is the time that the outside takes of the cycle (the maximum input or output delay).
 Every minimum delay is 0, counted from the same mean clock arrival, so a port keeps its hold
 check. The host, feedback, completion, fill request and AXI budgets are the specification's
-targets. The others are set here, for the reasons given.
+targets. The others are set here, for the reasons given. Every budget keeps its value in ps at
+both grades, because the neighbours are timed at the same SS corner, so the block's own share
+of each interface is 124 ps shorter at the 950 MHz grade. At that grade a host read has 547 ps
+inside the block (1,052 less 470 and the 35 ps uncertainty), and ``pf_*`` has 427 ps from the
+mean clock arrival at the registers, less the launching register's own offset from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +160,15 @@ targets. The others are set here, for the reasons given.
      - ``clk``
      -
      - 530
-     - The chip's AXI master samples it on ``clk`` and takes the AXI interface's share of the
-       cycle (45%).
+     - The chip's AXI master samples it on ``clk`` and takes 530 ps outside the block at
+       either grade.
    * - ``bist_start``
      - south
      - ``clk``
      - 590
      -
-     - Driven by the chip's test controller, which takes half the cycle. The pin is sampled by
-       one flop and its rising edge starts a run.
+     - Driven by the chip's test controller, which takes 590 ps at either grade. The pin is
+       sampled by one flop and its rising edge starts a run.
    * - ``bist_done``, ``bist_fail``
      - south
      - ``clk``
@@ -167,8 +180,8 @@ targets. The others are set here, for the reasons given.
      - ``clk``
      - 590
      - 590
-     - Outside shift the chip holds ``scan_in`` and leaves ``scan_out`` unread. The half cycle
-       keeps them timed without an exception.
+     - Outside shift the chip holds ``scan_in`` and leaves ``scan_out`` unread. The test pins'
+       590 ps at either grade keeps them timed without an exception.
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - south
      - ``scan_clk``
@@ -184,9 +197,9 @@ targets. The others are set here, for the reasons given.
 
 ``rst_n`` has no budget. It is asynchronous, and its bound is given under exceptions below.
 
-Note that the AXI handshake outputs are also driven through the ``clk`` register that holds them
-low while ``axi_clk`` is stopped in reset. That path is timed from every ``clk`` edge to the next
-``axi_clk`` edge, which leaves it 116 ps inside the block. It is not relaxed by an exception.
+The AXI handshake outputs are driven by ``axi_clk`` registers alone. The divider runs through
+reset, so those registers take their synchronous reset on ``axi_clk`` and no ``clk`` register
+reaches an AXI output.
 
 Drivers, loads and derates
 --------------------------
