@@ -32,52 +32,77 @@ module pfe_issue_queue
   logic [3:0]        head_pointer;
   logic [3:0]        tail_pointer;
   logic              remove_held;
-  logic [PAGE_W-1:0] remove_page_held;
+  logic [DEPTH-1:0]  remove_match;
   logic [DEPTH-1:0]  remove_hit;
   logic [DEPTH-1:0]  live;
+  logic [DEPTH-1:0]  in_window;
+  logic [DEPTH-1:0]  older [DEPTH];
+  logic [3:0]        position [DEPTH];
+  logic [DEPTH-1:0]  candidate;
+  logic [DEPTH-1:0]  first_onehot;
   logic              live_any;
   logic [3:0]        first_position;
-  logic [2:0]        first_index;
   logic              load;
+  logic [PAGE_W-1:0] first_page;
+  logic [3:0]        first_priority;
   logic [2:0]        left_valid;
   logic [PAGE_W-1:0] left_page [3];
 
   assign count = tail_pointer - head_pointer;
 
-  // register the demand record before it searches the queue
+  // compare the demand record a cycle ahead against the next state of the entries
   always_ff @(posedge clk) begin
     if (rst) begin
       remove_held <= 1'b0;
-      remove_page_held <= '0;
+      remove_match <= '0;
     end else begin
       remove_held <= remove_valid;
-      remove_page_held <= remove_page;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && tail_pointer[2:0] == 3'(i)) begin
+          remove_match[i] <= push_page == remove_page;
+        end else begin
+          remove_match[i] <= entry_page[i] == remove_page;
+        end
+      end
     end
   end
 
   // remove queued prefetches of the demand page
   // The request already on pf_* is left alone, since a valid request may not be withdrawn.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      remove_hit[i] = remove_held && entry_valid[i] && entry_page[i] == remove_page_held;
-    end
-  end
-
+  assign remove_hit = {DEPTH{remove_held}} & entry_valid & remove_match;
   assign live = entry_valid & ~remove_hit;
 
-  // find the oldest live entry
+  // order the entries from the head pointer
   always_comb begin
-    live_any = 1'b0;
-    first_position = tail_pointer;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (4'(k) < count && live[3'(head_pointer[2:0] + 3'(k))]) begin
-        live_any = 1'b1;
-        first_position = head_pointer + 4'(k);
+    for (int j = 0; j < DEPTH; j++) begin
+      logic [2:0] offset;
+      offset = 3'(j) - head_pointer[2:0];
+      in_window[j] = {1'b0, offset} < count;
+      position[j] = head_pointer + {1'b0, offset};
+      for (int m = 0; m < DEPTH; m++) begin
+        older[j][m] = 3'(m) - head_pointer[2:0] < offset;
       end
     end
   end
 
-  assign first_index = first_position[2:0];
+  // pick the oldest live entry
+  assign candidate = live & in_window;
+  assign live_any = |candidate;
+
+  always_comb begin
+    first_position = live_any ? 4'b0 : tail_pointer;
+    first_page = '0;
+    first_priority = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      first_onehot[j] = candidate[j] && !(|(candidate & older[j]));
+      if (first_onehot[j]) begin
+        first_position = first_position | position[j];
+        first_page = first_page | entry_page[j];
+        first_priority = first_priority | entry_priority[j];
+      end
+    end
+  end
+
   assign load = live_any && !hold && (!pf_valid || pf_ready);
 
   // drive the port from registers
@@ -88,8 +113,8 @@ module pfe_issue_queue
       pf_priority <= '0;
     end else if (load) begin
       pf_valid <= 1'b1;
-      pf_page <= entry_page[first_index];
-      pf_priority <= entry_priority[first_index];
+      pf_page <= first_page;
+      pf_priority <= first_priority;
     end else if (pf_ready) begin
       pf_valid <= 1'b0;
     end
@@ -123,10 +148,7 @@ module pfe_issue_queue
         entry_priority[i] <= '0;
       end
     end else begin
-      entry_valid <= live;
-      if (load) begin
-        entry_valid[first_index] <= 1'b0;
-      end
+      entry_valid <= live & ~(load ? first_onehot : '0);
       if (push) begin
         entry_valid[tail_pointer[2:0]] <= 1'b1;
         entry_page[tail_pointer[2:0]] <= push_page;
@@ -155,9 +177,17 @@ module pfe_issue_queue
   end
 
   // compare the probe a cycle ahead against the next state of the queue and the port
+  // Every entry is compared beside the oldest-entry select, so no compare follows the select.
+  logic [DEPTH-1:0] page_equal;
   logic [DEPTH-1:0] probe_entry;
   logic             probe_port;
   logic [2:0]       probe_left;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      page_equal[i] = entry_page[i] == probe_page;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,11 +199,11 @@ module pfe_issue_queue
         if (push && tail_pointer[2:0] == 3'(i)) begin
           probe_entry[i] <= push_page == probe_page;
         end else begin
-          probe_entry[i] <= entry_page[i] == probe_page;
+          probe_entry[i] <= page_equal[i];
         end
       end
       if (load) begin
-        probe_port <= entry_page[first_index] == probe_page;
+        probe_port <= |(first_onehot & page_equal);
       end else begin
         probe_port <= pf_page == probe_page;
       end
