@@ -42,6 +42,7 @@ module pfe_intake
   logic [FILTER_ENTRIES-1:0] filter_slot;
   logic [FILTER_ENTRIES-1:0] filter_found;
   logic [FILTER_ENTRIES-1:0] filter_clear;
+  logic                      completion_same;
   logic                      record;
 
   // ready only after the init walk and outside MBIST
@@ -83,15 +84,17 @@ module pfe_intake
 
   // compare the miss and the registered completion against the filter
   // An entry cleared by a completion in this cycle no longer filters, so a miss that meets
-  // the completion of its own page is recorded again.
+  // the completion of its own page is recorded again. Compare the completion with the miss
+  // itself for that case, which keeps the 64 completion compares off every entry's enable.
   always_comb begin
     for (int i = 0; i < FILTER_ENTRIES; i++) begin
       filter_clear[i] = cpl_q_valid & filter_valid[i] & (filter_page[i] == cpl_q_page);
-      filter_found[i] = filter_valid[i] & ~filter_clear[i] & (filter_page[i] == rd_page);
+      filter_found[i] = filter_valid[i] & (filter_page[i] == rd_page);
     end
   end
 
-  assign record = rd_valid & ~rd_hit & ~|filter_found;
+  assign completion_same = cpl_q_valid & (cpl_q_page == rd_page);
+  assign record = rd_valid & ~rd_hit & (completion_same | ~|filter_found);
 
   // update the filter in ring order
   // The slot is held one-hot so that the record decision drives each entry's enable
