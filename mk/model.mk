@@ -97,3 +97,31 @@ formal:
 	  if grep -q "Assert failed" $(FORMAL_BUILD)/mutant.log && grep -q "DONE (FAIL" $(FORMAL_BUILD)/mutant.log; then \
 	    echo "formal: dedupe_slot mutant: fails as expected, $$(grep -o 'Assert failed.*' $(FORMAL_BUILD)/mutant.log | head -1)"; \
 	  else echo "formal: dedupe_slot mutant: FAIL, the proof did not fail, see $(FORMAL_BUILD)/mutant.log"; exit 1; fi
+
+# Equivalence of the issue queue and the intake with release 1.0
+# Each release module is taken from the release commit and renamed with the suffix _release.
+ISSUE_EQUIV_BUILD := build/formal-issue
+ISSUE_EQUIV_RELEASE := 1047e8c
+ISSUE_EQUIV_MODULES := pfe_issue_queue pfe_intake
+ISSUE_EQUIV_SOURCES := rtl/pfe_pkg.sv $(ISSUE_EQUIV_MODULES:%=rtl/%.sv) \
+  model/formal/issue_timing_equiv.sv model/formal/issue_timing_equiv.sby
+
+.PHONY: formal-issue-equiv
+formal: formal-issue-equiv
+
+formal-issue-equiv:
+	@command -v sby >/dev/null || { echo "formal: sby not found"; exit 1; }
+	@rm -rf $(ISSUE_EQUIV_BUILD)
+	@mkdir -p $(ISSUE_EQUIV_BUILD)
+	@cp $(ISSUE_EQUIV_SOURCES) $(ISSUE_EQUIV_BUILD)/
+	@for module in $(ISSUE_EQUIV_MODULES); do \
+	  git show $(ISSUE_EQUIV_RELEASE):rtl/$$module.sv | sed "s/^module $$module\$$/module $${module}_release/" \
+	    > $(ISSUE_EQUIV_BUILD)/$${module}_release.sv || exit 1; \
+	done
+	@for task in queue intake; do \
+	  echo "formal: issue_timing_equiv $$task: proving (limit $(FORMAL_SECONDS) s)"; \
+	  (cd $(ISSUE_EQUIV_BUILD) && timeout $(FORMAL_SECONDS) sby -f issue_timing_equiv.sby $$task) > $(ISSUE_EQUIV_BUILD)/$$task.log 2>&1; \
+	  if grep -q "successful proof by k-induction" $(ISSUE_EQUIV_BUILD)/$$task.log && grep -q "DONE (PASS" $(ISSUE_EQUIV_BUILD)/$$task.log; then \
+	    echo "formal: issue_timing_equiv $$task: PASS, proved by k-induction at depth $$(sed -n 's/^depth //p' model/formal/issue_timing_equiv.sby)"; \
+	  else echo "formal: issue_timing_equiv $$task: FAIL, see $(ISSUE_EQUIV_BUILD)/$$task.log"; exit 1; fi; \
+	done
