@@ -16,7 +16,7 @@ module pfe_dedupe_timers
   logic [TIMEOUT_W-1:0] epoch_length;
   logic [TIMEOUT_W-1:0] epoch_count;
   logic                 epoch_end;
-  logic [TIMEOUT_W-1:0] mark_count;
+  logic [TIMEOUT_W:0]   mark_number;
   logic                 mark_end;
   logic [TIMEOUT_W-1:0] holdoff_count;
 
@@ -50,16 +50,18 @@ module pfe_dedupe_timers
   end
 
   // swap the mark arrays once every timeout
-  assign mark_end = {1'b0, mark_count} + 25'd1 >= {1'b0, fill_timeout};
+  // The counter holds the number of the current cycle in the timeout, one more than a
+  // count from zero, so that the compare has no increment in front of it.
+  assign mark_end = mark_number >= {1'b0, fill_timeout};
   assign mark_swap = mark_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark_count <= '0;
+      mark_number <= (TIMEOUT_W + 1)'(1);
     end else if (mark_end) begin
-      mark_count <= '0;
+      mark_number <= (TIMEOUT_W + 1)'(1);
     end else begin
-      mark_count <= mark_count + 1'b1;
+      mark_number <= mark_number + 1'b1;
     end
   end
 
