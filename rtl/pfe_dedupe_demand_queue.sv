@@ -35,16 +35,40 @@ module pfe_dedupe_demand_queue
   logic [3:0]       window_pointer;
   logic [3:0]       tail_pointer;
   logic [DEPTH-1:0] head_onehot;
+  logic [SET_W-1:0] head_set;
   logic [3:0]       occupied;
   logic [1:0]       entry_age [DEPTH];
   logic [DEPTH-1:0] entry_checked;
-  logic [DEPTH-1:0] next_valid;
-  logic [DEPTH-1:0] start_onehot;
-  logic [3:0]       start_pointer;
-  logic [DEPTH-1:0] start_mask;
-  logic [DEPTH-1:0] ahead;
-  logic [DEPTH-1:0] next_onehot;
-  logic [2:0]       next_index;
+  logic [DEPTH-1:0] tail_onehot;
+  logic [DEPTH-1:0] kept;
+  logic             head_kept;
+  logic             head_leaves;
+  logic [DEPTH-1:0] rest;
+  logic             rest_any;
+  logic [3:0]       after_pointer;
+  logic [DEPTH-1:0] after_onehot;
+  logic [DEPTH-1:0] after_mask;
+  logic [DEPTH-1:0] tail_mask;
+  logic [DEPTH-1:0] rest_ahead;
+  logic [DEPTH-1:0] rest_onehot;
+  logic [3:0]       rest_pointer;
+  logic [SET_W-1:0] rest_set;
+  logic [SET_W-1:0] tail_set;
+  logic             tail_on_head;
+  logic             tail_first;
+  logic [3:0]       tail_wrap_pointer;
+  logic [DEPTH-1:0] leave_onehot;
+  logic [3:0]       leave_pointer;
+  logic [SET_W-1:0] leave_set;
+  logic [DEPTH-1:0] leave_push_onehot;
+  logic [3:0]       leave_push_pointer;
+  logic [SET_W-1:0] leave_push_set;
+  logic [DEPTH-1:0] stay_onehot;
+  logic [3:0]       stay_pointer;
+  logic [SET_W-1:0] stay_set;
+  logic [DEPTH-1:0] stay_push_onehot;
+  logic [3:0]       stay_push_pointer;
+  logic [SET_W-1:0] stay_push_set;
   logic [3:0]       next_tail;
 
   // The window starts where the old head was, holes included, so fullness is counted as before.
@@ -52,10 +76,9 @@ module pfe_dedupe_demand_queue
   assign full = occupied == 4'd8;
   assign tail_index = tail_pointer[2:0];
 
-  // The head is kept in registers and always points at the oldest live record, so the
-  // decisions that read it start from flops. Its next value is found from the next state
-  // of the valid bits, which keeps the order exactly as a search from the old pointer would.
-  assign head_valid = |(entry_valid & head_onehot);
+  // The head pointer, its one-hot copy, its valid bit and its set are all flops, so the way
+  // lookup of the head starts at a register. The next head is found for each outcome of pop
+  // and push ahead of those two late signals, which then only pick among the results.
   assign head_index = head_pointer[2:0];
 
   always_comb begin
@@ -65,6 +88,7 @@ module pfe_dedupe_demand_queue
       head_page = head_page | (entry_page[i] & {PAGE_W{head_onehot[i]}});
       head_age = head_age | (entry_age[i] & {2{head_onehot[i]}});
     end
+    head_page[SET_W-1:0] = head_set;
   end
 
   // find the oldest record not yet checked
@@ -90,41 +114,93 @@ module pfe_dedupe_demand_queue
     end
   end
 
-  // find the next head among the records that stay
-  // Records outside the window are never valid, so a cyclic search from the start finds the
-  // oldest one, and an empty queue puts the head on the tail.
+  // find the oldest record behind the head that stays
+  // Records outside the window are never valid, so a cyclic search from the slot after the
+  // head finds the oldest one. With the head kept the same search is not needed, and with the
+  // head gone a search from the head itself would give the same record.
   always_comb begin
-    next_valid = entry_valid & ~kill;
-    if (pop && head_valid) begin
-      next_valid = next_valid & ~head_onehot;
-    end
-    if (push) begin
-      next_valid[tail_index] = 1'b1;
-    end
-    start_onehot = (pop && head_valid) ? {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]} : head_onehot;
-    start_pointer = (pop && head_valid) ? head_pointer + 4'd1 : head_pointer;
-    start_mask = '0;
+    tail_onehot = DEPTH'(1) << tail_index;
+    kept = entry_valid & ~kill;
+    head_kept = |(kept & head_onehot);
+    rest = kept & ~head_onehot;
+    rest_any = |rest;
+    after_pointer = head_pointer + 4'd1;
+    after_onehot = {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
+    after_mask = '0;
+    tail_mask = '0;
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j <= i; j++) begin
-        start_mask[i] = start_mask[i] | start_onehot[j];
+        after_mask[i] = after_mask[i] | after_onehot[j];
+        tail_mask[i] = tail_mask[i] | tail_onehot[j];
       end
     end
-    ahead = next_valid & start_mask;
-    next_onehot = '0;
+    rest_ahead = rest & after_mask;
+    rest_onehot = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (|ahead ? ahead[i] : next_valid[i]) begin
-        next_onehot = '0;
-        next_onehot[i] = 1'b1;
+      if (|rest_ahead ? rest_ahead[i] : rest[i]) begin
+        rest_onehot = '0;
+        rest_onehot[i] = 1'b1;
       end
     end
-    next_index = '0;
+    rest_pointer[3] = after_pointer[3] ^ !(|rest_ahead);
+    rest_pointer[2:0] = '0;
+    rest_set = '0;
+    tail_set = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (next_onehot[i]) begin
-        next_index = next_index | 3'(i);
+      if (rest_onehot[i]) begin
+        rest_pointer[2:0] = rest_pointer[2:0] | 3'(i);
       end
+      rest_set = rest_set | (entry_page[i][SET_W-1:0] & {SET_W{rest_onehot[i]}});
+      tail_set = tail_set | (entry_page[i][SET_W-1:0] & {SET_W{tail_onehot[i]}});
     end
   end
 
+  // A pushed record heads the queue only when no older record stays before its slot.
+  always_comb begin
+    tail_on_head = tail_index == head_index;
+    tail_first = !(|(rest & (tail_index >= after_pointer[2:0] ? after_mask & ~tail_mask
+                                                              : after_mask | ~tail_mask)));
+    tail_wrap_pointer = {after_pointer[3] ^ !(tail_index >= after_pointer[2:0]), tail_index};
+  end
+
+  // choose the next head for each outcome of pop and push
+  always_comb begin
+    if (rest_any) begin
+      leave_onehot = rest_onehot;
+      leave_pointer = rest_pointer;
+      leave_set = rest_set;
+    end else begin
+      leave_onehot = tail_onehot;
+      leave_pointer = tail_pointer;
+      leave_set = tail_set;
+    end
+    if (tail_first) begin
+      leave_push_onehot = tail_onehot;
+      leave_push_pointer = tail_wrap_pointer;
+      leave_push_set = push_page[SET_W-1:0];
+    end else begin
+      leave_push_onehot = rest_onehot;
+      leave_push_pointer = rest_pointer;
+      leave_push_set = rest_set;
+    end
+    if (head_kept) begin
+      stay_onehot = head_onehot;
+      stay_pointer = head_pointer;
+      stay_set = head_set;
+      stay_push_onehot = head_onehot;
+      stay_push_pointer = head_pointer;
+      stay_push_set = tail_on_head ? push_page[SET_W-1:0] : head_set;
+    end else begin
+      stay_onehot = leave_onehot;
+      stay_pointer = leave_pointer;
+      stay_set = leave_set;
+      stay_push_onehot = tail_on_head ? head_onehot : leave_push_onehot;
+      stay_push_pointer = tail_on_head ? head_pointer : leave_push_pointer;
+      stay_push_set = tail_on_head ? push_page[SET_W-1:0] : leave_push_set;
+    end
+  end
+
+  assign head_leaves = pop && head_valid;
   assign next_tail = push ? tail_pointer + 4'd1 : tail_pointer;
 
   // move the pointers
@@ -133,16 +209,34 @@ module pfe_dedupe_demand_queue
       head_pointer <= '0;
       window_pointer <= '0;
       head_onehot <= 8'b1;
+      head_valid <= 1'b0;
+      head_set <= '0;
       tail_pointer <= '0;
     end else begin
-      if (!(|next_valid)) begin
-        head_pointer <= next_tail;
-        head_onehot <= 8'(1 << next_tail[2:0]);
-      end else begin
-        head_pointer <= {start_pointer[3] ^ (|ahead ? 1'b0 : 1'b1), next_index};
-        head_onehot <= next_onehot;
-      end
-      window_pointer <= start_pointer;
+      case ({head_leaves, push})
+        2'b00: begin
+          head_pointer <= stay_pointer;
+          head_onehot <= stay_onehot;
+          head_set <= stay_set;
+        end
+        2'b01: begin
+          head_pointer <= stay_push_pointer;
+          head_onehot <= stay_push_onehot;
+          head_set <= stay_push_set;
+        end
+        2'b10: begin
+          head_pointer <= leave_pointer;
+          head_onehot <= leave_onehot;
+          head_set <= leave_set;
+        end
+        default: begin
+          head_pointer <= leave_push_pointer;
+          head_onehot <= leave_push_onehot;
+          head_set <= leave_push_set;
+        end
+      endcase
+      head_valid <= push || (head_leaves ? rest_any : head_kept || rest_any);
+      window_pointer <= head_leaves ? after_pointer : head_pointer;
       tail_pointer <= next_tail;
     end
   end
