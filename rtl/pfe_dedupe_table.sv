@@ -63,7 +63,6 @@ module pfe_dedupe_table
 
   // an entry is old once nine epoch steps have passed, that is eight whole epochs
   localparam logic [EPOCH_W-1:0] OLD_EPOCHS = 4'd9;
-  localparam logic [STAMP_W-1:0] LATENCY_LIMIT = STAMP_W'((1 << LATENCY_W) - 1);
 
   // timers and status
 
@@ -893,12 +892,13 @@ module pfe_dedupe_table
   // latency samples and events
 
   // Take each way's fill latency in D2 from the registered stamp, because the subtract and
-  // clamp behind the macro's read data did not fit in D1.
+  // clamp behind the macro's read data did not fit in D1. The clamp tests the high bits of
+  // the difference, because a compare with the limit would be a second carry chain.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic [STAMP_W-1:0] age;
       age = d2_now - d2_read_stamp[w];
-      d2_read_latency[w] = age > LATENCY_LIMIT ? LATENCY_LIMIT[LATENCY_W-1:0] : age[LATENCY_W-1:0];
+      d2_read_latency[w] = age[LATENCY_W-1:0] | {LATENCY_W{|age[STAMP_W-1:LATENCY_W]}};
     end
   end
 
