@@ -24,7 +24,7 @@ help:
 	@echo "make ci              what CI runs: the grade file check, the read-slot proof, lock, design, bench, coverage, mutants, the flow through placement, early sign-off, placed checks"
 	@echo "make signoff         every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make model           the Murphi models (needs rumur)"
-	@echo "make formal          the dedupe table's read-slot proof and its failing mutant (needs sby)"
+	@echo "make formal          the read-slot proof, the timing equivalence proofs and their failing mutants (needs sby, z3)"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make grades          write the 950 MHz grade's design file from design.json"
 

@@ -176,29 +176,29 @@ formal-stream:
 	    echo "formal: stream_timing_equiv mutant: fails as expected, $$(grep -o 'BMC failed.*\|Assert failed.*' $(STREAM_FORMAL_BUILD)/mutant.log | head -1)"; \
 	  else echo "formal: stream_timing_equiv mutant: FAIL, the proof did not fail, see $(STREAM_FORMAL_BUILD)/mutant.log"; exit 1; fi
 
-# Equivalence of the dedupe table's timing changes with the release RTL
+# Equivalence of the demand-record queue and the timers with the release RTL
 # The release modules are taken from git and renamed with the suffix _release.
-TIMING_BUILD := build/formal-timing
-TIMING_REFERENCE := d4691d6
-TIMING_MODULES := pfe_dedupe_table pfe_dedupe_demand_queue pfe_dedupe_marks pfe_dedupe_timers
-TIMING_TASKS := queue timers
-TIMING_SECONDS := 1800
+DEDUPE_EQUIV_BUILD := build/formal-dedupe
+DEDUPE_EQUIV_REFERENCE := d4691d6
+DEDUPE_EQUIV_MODULES := pfe_dedupe_table pfe_dedupe_demand_queue pfe_dedupe_marks pfe_dedupe_timers
+DEDUPE_EQUIV_TASKS := queue timers
+DEDUPE_EQUIV_SECONDS := 1800
 
-.PHONY: formal-timing
-formal: formal-timing
+.PHONY: formal-dedupe
+formal: formal-dedupe
 
-formal-timing:
-	@command -v sby >/dev/null || { echo "formal-timing: sby not found"; exit 1; }
-	@rm -rf $(TIMING_BUILD)
-	@mkdir -p $(TIMING_BUILD)
+formal-dedupe:
+	@command -v sby >/dev/null || { echo "formal-dedupe: sby not found"; exit 1; }
+	@rm -rf $(DEDUPE_EQUIV_BUILD)
+	@mkdir -p $(DEDUPE_EQUIV_BUILD)
 	@cp $(filter-out model/formal/dedupe_slot%,$(FORMAL_SOURCES)) model/formal/dedupe_timing_equiv.sv \
-	  model/formal/dedupe_timing_equiv.sby $(TIMING_BUILD)/
-	@for module in $(TIMING_MODULES); do git show $(TIMING_REFERENCE):rtl/$$module.sv || exit 1; done \
-	  | sed -E 's/\b(pfe_dedupe_(table|demand_queue|marks|timers))\b/\1_release/g' > $(TIMING_BUILD)/dedupe_release.sv
-	@for task in $(TIMING_TASKS); do \
-	  echo "formal-timing: $$task: proving (limit $(TIMING_SECONDS) s)"; \
-	  (cd $(TIMING_BUILD) && timeout $(TIMING_SECONDS) sby -f dedupe_timing_equiv.sby $$task) > $(TIMING_BUILD)/$$task.log 2>&1; \
-	  if grep -q "DONE (PASS" $(TIMING_BUILD)/$$task.log; then \
-	    echo "formal-timing: $$task: PASS, $$(grep -o 'successful proof by [a-z-]*\|engine_0.*Status returned by engine: pass' $(TIMING_BUILD)/$$task.log | head -1)"; \
-	  else echo "formal-timing: $$task: FAIL, see $(TIMING_BUILD)/$$task.log"; exit 1; fi; \
+	  model/formal/dedupe_timing_equiv.sby $(DEDUPE_EQUIV_BUILD)/
+	@for module in $(DEDUPE_EQUIV_MODULES); do git show $(DEDUPE_EQUIV_REFERENCE):rtl/$$module.sv || exit 1; done \
+	  | sed -E 's/\b(pfe_dedupe_(table|demand_queue|marks|timers))\b/\1_release/g' > $(DEDUPE_EQUIV_BUILD)/dedupe_release.sv
+	@for task in $(DEDUPE_EQUIV_TASKS); do \
+	  echo "formal-dedupe: $$task: proving (limit $(DEDUPE_EQUIV_SECONDS) s)"; \
+	  (cd $(DEDUPE_EQUIV_BUILD) && timeout $(DEDUPE_EQUIV_SECONDS) sby -f dedupe_timing_equiv.sby $$task) > $(DEDUPE_EQUIV_BUILD)/$$task.log 2>&1; \
+	  if grep -q "DONE (PASS" $(DEDUPE_EQUIV_BUILD)/$$task.log; then \
+	    echo "formal-dedupe: $$task: PASS, $$(grep -o 'successful proof by [a-z-]*\|engine_0.*Status returned by engine: pass' $(DEDUPE_EQUIV_BUILD)/$$task.log | head -1)"; \
+	  else echo "formal-dedupe: $$task: FAIL, see $(DEDUPE_EQUIV_BUILD)/$$task.log"; exit 1; fi; \
 	done

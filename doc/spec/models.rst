@@ -231,3 +231,52 @@ D2 never holds a completion and a check together, and that a check that marks a 
 cycle. You run it with ``make formal``, which is part of CI. sby proves both by k-induction at
 depth 8 in a few seconds, and the make target also runs a copy of the RTL in which ``idle``
 ignores a held completion and fails unless that copy's proof fails.
+
+Timing equivalence proofs
+-------------------------
+
+The RTL changes made for the 950 MHz grade restructure logic without moving any result to
+another cycle, so each changed module is proved equal to its release 1.0 version. Each proof
+builds a miter of the two versions with equal inputs from one reset, asserts equal outputs and
+the few register relations that induction needs, and closes by k-induction with z3. The release
+sources are taken from git and renamed, so the proofs need the repository's history. You run
+them all with ``make formal``, which is part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Module
+     - Make target, depth
+     - What changed
+   * - ``pfe_issue_queue``
+     - ``formal-issue-equiv``, 8
+     - The demand-page compare is made a cycle ahead from the next entry pages, the oldest
+       live entry is picked one-hot, and the probe compare of every entry is formed beside
+       the select.
+   * - ``pfe_intake``
+     - ``formal-issue-equiv``, 8
+     - The record decision compares the registered completion with the miss directly, so the
+       completion compares no longer reach the filter registers' enables.
+   * - ``pfe_stream_table`` with ``pfe_stream_way``
+     - ``formal-stream``, 2
+     - The age class of each way is decided from equalities against the read time less one,
+       registered in S2, instead of a 20-bit subtract after the statistics macro. The
+       unchanged submodules and the SRAM wrappers are cut from both copies, which the target
+       checks against the release before it runs.
+   * - ``pfe_dedupe_demand_queue``
+     - ``formal-dedupe``, 3
+     - The head's valid bit and set are registers, and the next head is found for each
+       outcome of pop and push before those late signals choose.
+   * - ``pfe_dedupe_timers``
+     - ``formal-dedupe``, 3
+     - The mark counter holds its cycle number, one more than the count, so no increment
+       stands in front of the swap compare.
+
+``formal-stream`` also runs a copy with the long age class's borrow replaced by the short one,
+whose bounded run must fail. The other two proofs were each seen to fail once on a wrong copy
+(a push that no longer updates the registered removal compare, a completion compare dropped
+from the intake's record decision, ``push`` dropped from the head's valid bit, and ``>=`` made
+``>`` in the mark swap), and those copies are not kept. One more change is not covered by a
+proof: the dedupe table's fill-latency clamp now tests bits 23 to 20 of the difference instead
+of comparing it with 2^20 - 1, which gives the same value by construction.
