@@ -1,13 +1,17 @@
 # Buea-PFE hold repair of one mode at one corner
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
 
 # Load the corner and the design
+# The clock gates come from gate_liberty's copies, as in the ECO and sign-off. In shift, test_mode
+# then stays at 1 as the mode's constraints set it, and scan_clk still reaches the AXI registers
+# and the macros through the gates.
 define_corners $corner
 foreach lib $::env(BACKEND_[string toupper $corner]_LIBS) {
-  read_liberty -corner $corner $lib
+  read_liberty -corner $corner [gate_liberty $lib]
 }
 read_db $::env(BACKEND_INPUT)
 set ::clock_tree_built 1
@@ -15,15 +19,6 @@ read_mode_constraints $mode
 set_parasitics_model
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells $pattern]
-}
-
-# Free the clock gates' test enable in shift
-# OpenSTA passes no clock through a gate whose test enable is held at 1, which would leave the AXI
-# registers and the macros untimed here. Free, test_mode lets scan_clk through as the gate does in
-# silicon. Its own hold is left out for this session only, since sign-off holds it constant.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -hold -from [get_ports test_mode]
 }
 estimate_parasitics -placement
 

@@ -81,7 +81,7 @@ backend_sdc = $(FLOW_SDC_FUNC) $(FLOW_SDC_MBIST) $(BACKEND_SDC_SHIFT)
 backend_settings = $(BACKEND_THREADS) $(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_SIGNAL_LAYERS) $(FLOW_CLOCK_LAYERS)
 
 $(BACKEND_DIR)/hash/cts.sha: FORCE
-	$(call flow_hash,flow/cts.tcl flow/hold.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
+	$(call flow_hash,flow/cts.tcl flow/hold.tcl flow/eco_timing.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 $(BACKEND_DIR)/hash/route.sha: FORCE
 	$(call flow_hash,flow/route.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ROUTE_GATE_PS))

@@ -15,11 +15,21 @@ MODES = ("func", "shift", "mbist")
 # sign-off corner, view corner, parasitics (the kit has one set of extraction rules: TT reads the slow SPEF)
 CORNERS = (("SS", "slow", "slow"), ("TT", "typical", "slow"), ("FF", "fast", "fast"))
 LIBERTY_CORNERS = ("slow", "typical", "fast")
+# grade in MHz and the start of its constraint files; shift has one file a corner for both grades
+GRADES = (("850", "buea_pfe"), ("950", "buea_pfe_950"))
+SHARED_MODES = ("shift",)
 TOLERANCE_PS = 0.5
 TIMEOUT_S = 1800
+
+
+def sdc_name(prefix, mode, view):
+    return f"buea_pfe_{mode}_{view}.sdc" if mode in SHARED_MODES else f"{prefix}_{mode}_{view}.sdc"
+
+
+SDC_FILES = sorted({sdc_name(prefix, mode, view) for _, prefix in GRADES for mode in MODES for view in LIBERTY_CORNERS})
 VIEWS = ["buea_pfe.gds", "buea_pfe.v", "buea_pfe.pg.v", "buea_pfe.slow.spef", "buea_pfe.fast.spef",
          "buea_pfe.lef", "buea_pfe_pins.txt", "buea_pfe_scan.txt", "buea_pfe_bist.txt", "buea_pfe_clock.txt"] \
-    + [f"buea_pfe_{corner}.lib" for corner in LIBERTY_CORNERS] + [f"buea_pfe_{mode}_{corner}.sdc" for mode in MODES for corner in LIBERTY_CORNERS]
+    + [f"buea_pfe_{corner}.lib" for corner in LIBERTY_CORNERS] + SDC_FILES
 
 failures = []
 
@@ -121,7 +131,7 @@ foreach lib [list {libs}] {{ read_liberty $lib }}
 read_verilog {views}/buea_pfe.v
 link_design buea_pfe
 puts "STEP constraints"
-read_sdc {views}/buea_pfe_{mode}_{view}.sdc
+read_sdc {views}/{sdc}
 puts "STEP parasitics"
 read_spef {views}/buea_pfe.{spef}.spef
 puts "STEP timing"
@@ -282,36 +292,69 @@ def check_power_netlist(options, work):
     check(open_pins == 0, f"power netlist: {open_pins} supply pins left open")
 
 
-def time_mode(options, work, mode, corner, view, spef):
-    script = os.path.join(work, f"sta_{mode}_{corner}.tcl")
+def time_file(options, work, sdc, corner, view, spef):
+    stem = os.path.splitext(sdc)[0]
+    script = os.path.join(work, f"sta_{stem}_{corner}.tcl")
     libs = {"slow": options.slow_libs, "typical": options.typical_libs, "fast": options.fast_libs}[view]
     with open(script, "w") as handle:
-        handle.write(TIMING_SESSION.format(libs=tcl_list(libs.split()), views=options.views, mode=mode, view=view,
-                                           spef=spef))
-    log = os.path.join(work, f"sta_{mode}_{corner}.log")
+        handle.write(TIMING_SESSION.format(libs=tcl_list(libs.split()), views=options.views, sdc=sdc, spef=spef))
+    log = os.path.join(work, f"sta_{stem}_{corner}.log")
     text, error = run("sta", script, log)
     if text is None:
-        return mode, corner, None, error
+        return sdc, corner, None, error
     # names that match nothing or parasitics that do not fit the netlist
     after = text.split("STEP constraints", 1)[-1].split("STEP timing", 1)[0]
     complaints = [line for line in after.splitlines() if re.match(r"(Warning|Error)", line)]
     if complaints:
-        return mode, corner, None, f"{len(complaints)} warnings reading the SDC or SPEF, first: {complaints[0]}"
+        return sdc, corner, None, f"{len(complaints)} warnings reading the SDC or SPEF, first: {complaints[0]}"
     # drivers without parasitics are allowed only where nothing loads them (unread inputs, dummy clock loads)
     annotation = re.search(r"^ANNOTATION (\d+) (\d+)", text, re.M)
     if not annotation or int(annotation.group(2)) != 0:
-        return mode, corner, None, f"parasitic annotation: {annotation.group(2) + ' loaded drivers unannotated' if annotation else 'no report'}"
+        return sdc, corner, None, f"parasitic annotation: {annotation.group(2) + ' loaded drivers unannotated' if annotation else 'no report'}"
     slacks = dict(re.findall(r"^SLACK (setup|hold) (\S+)", text, re.M))
     if set(slacks) != {"setup", "hold"}:
-        return mode, corner, None, f"no slack in {log}"
-    return mode, corner, {side: float(value) for side, value in slacks.items()}, None
+        return sdc, corner, None, f"no slack in {log}"
+    return sdc, corner, {side: float(value) for side, value in slacks.items()}, None
+
+
+def clk_period(path):
+    with open(path) as handle:
+        periods = re.findall(r"^create_clock -name clk -period (\S+)", handle.read(), re.M)
+    return float(periods[0]) if len(periods) == 1 else None
+
+
+def judged_databases(signoff, report):
+    # A run on a build folder inside the project lists the database among its inputs. Elsewhere the
+    # report leaves it out, and the layout that sign-off wrote back from it stands in; that copy
+    # equals the database byte for byte only when sign-off renamed nothing, so a rename fails here.
+    judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith("backend/final.odb")]
+    if judged:
+        return judged, "its inputs"
+    exported = os.path.join(signoff, "layout", "final.odb")
+    if os.path.isfile(exported):
+        return [sha256(exported)], f"its layout {exported}"
+    return [], "no database"
+
+
+def load_signoff(options, grade, folder, digest):
+    report_path = os.path.join(folder, "report.json")
+    if not check(os.path.isfile(report_path), f"{grade} MHz: sign-off report {report_path}"):
+        return None
+    with open(report_path) as handle:
+        report = json.load(handle)
+    judged, source = judged_databases(folder, report)
+    if not check(judged == [digest], f"{grade} MHz: sign-off run {folder} judged {options.database} "
+                                     f"(sha256 {digest[:12]}, {source} {', '.join(value[:12] for value in judged)})"):
+        return None
+    return report.get("figures", {})
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--database", required=True, help="final database the views were written from")
-    parser.add_argument("--signoff", required=True, help="sign-off output folder with report.json")
+    parser.add_argument("--signoff", required=True, action="append", metavar="GRADE=FOLDER",
+                        help="each grade's sign-off output folder with report.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--tech-lef", required=True)
@@ -335,52 +378,74 @@ def main():
               *options.typical_libs.split(), *options.fast_libs.split()]
     absent = [path for path in inputs if not os.path.isfile(path)]
     check(not absent, f"kit files and database present{', missing ' + ', '.join(absent) if absent else ''}")
+
+    # one sign-off run for each grade
+    folders = {}
+    for entry in options.signoff:
+        grade, _, folder = entry.partition("=")
+        check(grade not in folders and folder != "", f"sign-off run {entry} given as GRADE=FOLDER, once a grade")
+        folders[grade] = os.path.abspath(folder)
+    grades = [grade for grade, _ in GRADES]
+    check(sorted(folders) == sorted(grades), f"sign-off runs for {', '.join(sorted(folders))} MHz, "
+                                             f"needed for {', '.join(grades)} MHz")
     if failures:
         finish()
 
-    # sign-off figures, taken only from a run on the same database
-    report_path = os.path.join(options.signoff, "report.json")
-    if not check(os.path.isfile(report_path), f"sign-off report {report_path}"):
-        finish()
-    with open(report_path) as handle:
-        report = json.load(handle)
-    judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith("backend/final.odb")]
+    # sign-off figures, taken only from runs on the same database
     digest = sha256(options.database)
-    if not check(judged == [digest], f"sign-off judged {options.database} (sha256 {digest[:12]}, "
-                                     f"report {', '.join(value[:12] for value in judged) or 'no database'})"):
+    figures = {grade: load_signoff(options, grade, folders[grade], digest) for grade in grades}
+    if failures:
         finish()
-    figures = report.get("figures", {})
+
+    # each grade's files and its sign-off run at the grade's clock
+    # A grade's period is its frequency's cut to whole picoseconds, so 1 ps is allowed.
+    for grade, prefix in GRADES:
+        run_period = figures[grade].get("period_clk_ns")
+        for name in sorted({sdc_name(prefix, mode, view) for mode in MODES if mode not in SHARED_MODES
+                            for view in LIBERTY_CORNERS}):
+            period = clk_period(os.path.join(options.views, name))
+            check(period is not None and run_period is not None and abs(period - run_period * 1000) < 0.01
+                  and abs(period - 1e6 / int(grade)) < 1,
+                  f"{grade} MHz: {name} has clk at {period} ps, sign-off run {folders[grade]} at "
+                  f"{run_period and run_period * 1000} ps, the grade's period is {1e6 / int(grade):.1f} ps")
 
     check_layout(options, work)
     check_power_netlist(options, work)
 
-    # time every mode at each corner from the views alone, with that corner's constraints
-    say(f"timing {len(MODES)} modes at {len(CORNERS)} corners in sta, {options.jobs} sessions at a time")
-    jobs = [(mode, corner, view, spef) for mode in MODES for corner, view, spef in CORNERS]
+    # time every file at its corner from the views alone
+    # The shift files serve both grades, so each is timed once and compared with both runs.
+    jobs = sorted({(sdc_name(prefix, mode, view), corner, view, spef)
+                   for _, prefix in GRADES for mode in MODES for corner, view, spef in CORNERS})
+    say(f"timing {len(jobs)} constraint files at their corners in sta, {options.jobs} sessions at a time")
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        for mode, corner, slacks, error in pool.map(lambda job: time_mode(options, work, *job), jobs):
-            say(f"timed {mode} at {corner}" + (f": {error}" if error else ""))
-            results[(mode, corner)] = (slacks, error)
+        for sdc, corner, slacks, error in pool.map(lambda job: time_file(options, work, *job), jobs):
+            say(f"timed {sdc} at {corner}" + (f": {error}" if error else ""))
+            results[(sdc, corner)] = (slacks, error)
 
-    # compare with sign-off
-    print(f"{'mode':<6} {'corner':<6} {'setup ps':>9} {'sign-off':>9} {'hold ps':>9} {'sign-off':>9}")
-    for mode, corner, _, _ in jobs:
-        slacks, error = results[(mode, corner)]
-        if slacks is None:
-            check(False, f"{mode} {corner}: {error}")
-            continue
-        reference = {side: figures.get(f"{side}_slack_{mode}_{corner}_ns") for side in ("setup", "hold")}
-        if None in reference.values():
-            check(False, f"{mode} {corner}: sign-off report has no slack figures")
-            continue
-        reference = {side: value * 1000 for side, value in reference.items()}
-        print(f"{mode:<6} {corner:<6} {slacks['setup']:9.1f} {reference['setup']:9.1f} "
-              f"{slacks['hold']:9.1f} {reference['hold']:9.1f}")
-        for side in ("setup", "hold"):
-            gap = slacks[side] - reference[side]
-            check(abs(gap) <= TOLERANCE_PS, f"{mode} {corner} {side}: {slacks[side]:.1f} ps against sign-off's "
-                                            f"{reference[side]:.1f} ps ({gap:+.1f}, limit {TOLERANCE_PS:.1f})")
+    # compare each grade with its own sign-off run
+    print(f"{'grade':<7} {'mode':<6} {'corner':<6} {'constraints':<31} {'setup ps':>9} {'sign-off':>9} "
+          f"{'hold ps':>9} {'sign-off':>9}")
+    for grade, prefix in GRADES:
+        for mode in MODES:
+            for corner, view, _ in CORNERS:
+                sdc = sdc_name(prefix, mode, view)
+                label = f"{grade} MHz {mode} {corner}"
+                slacks, error = results[(sdc, corner)]
+                if slacks is None:
+                    check(False, f"{label}: {error}")
+                    continue
+                reference = {side: figures[grade].get(f"{side}_slack_{mode}_{corner}_ns") for side in ("setup", "hold")}
+                if None in reference.values():
+                    check(False, f"{label}: sign-off report has no slack figures")
+                    continue
+                reference = {side: value * 1000 for side, value in reference.items()}
+                print(f"{grade:<7} {mode:<6} {corner:<6} {sdc:<31} {slacks['setup']:9.1f} {reference['setup']:9.1f} "
+                      f"{slacks['hold']:9.1f} {reference['hold']:9.1f}", flush=True)
+                for side in ("setup", "hold"):
+                    gap = slacks[side] - reference[side]
+                    check(abs(gap) <= TOLERANCE_PS, f"{label} {side}: {slacks[side]:.1f} ps from {sdc} against "
+                                                    f"sign-off's {reference[side]:.1f} ps ({gap:+.1f}, limit {TOLERANCE_PS:.1f})")
     finish()
 
 
