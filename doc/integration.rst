@@ -43,7 +43,11 @@ back. The read-back is described under Timing.
      - Abstract with the L, the pins and the M9 supply pins
    * - ``buea_pfe_MODE_CORNER.sdc``
      - Constraints of each mode (``func``, ``shift``, ``mbist``) at each corner (``slow``,
-       ``typical``, ``fast``), standalone, in ps and fF; time each file at its own corner only
+       ``typical``, ``fast``) for the 850 MHz product, standalone, in ps and fF; time each file
+       at its own corner only. The shift files serve both grades.
+   * - ``buea_pfe_950_MODE_CORNER.sdc``
+     - Constraints of ``func`` and ``mbist`` at each corner for the 950 MHz grade. They differ
+       from the product's files only in the periods of ``clk`` and ``axi_clk``.
    * - ``buea_pfe_pins.txt``
      - Every signal pin with its edge, position in the edge's order, layer and centre
    * - ``buea_pfe_scan.txt``
@@ -155,7 +159,8 @@ Clock
 =====
 
 ``clk`` is the block's only clock pin, on the south edge ((132.78, 0.12) in run
-R3). It runs at 850 MHz in func and MBIST and at the 100 MHz scan clock in shift. The block's
+R3). It runs at 850 MHz (or 950 MHz at the speed grade) in func and MBIST and at the 100 MHz
+scan clock in shift. The block's
 tree starts at the pin. Sign-off drives the pin from a ``BUFx4_ASAP7_75t_L``, so drive it at
 least as strongly.
 
@@ -248,13 +253,13 @@ clock arrival at that register.
      - Case analysis
      - Reference register (run R3), SS / TT / FF
    * - func
-     - ``clk`` 1,176, ``axi_clk`` 2,352
+     - ``clk`` 1,176, ``axi_clk`` 2,352 (950 MHz grade: 1,052 and 2,104)
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 0
      - ``clk``: ``u_intake.filter_page[1][698]`` / ``u_dedupe.u_demand_queue.entry_page[90]`` /
        ``u_stream.u_carry.entry_page[1][11]``; ``axi_clk``: ``u_regs.w_data[10]`` /
        ``u_regs.w_data[7]`` / ``u_regs.w_data[17]``
    * - mbist
-     - ``clk`` 1,176, ``axi_clk`` 2,352
+     - ``clk`` 1,176, ``axi_clk`` 2,352 (950 MHz grade: 1,052 and 2,104)
      - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 1
      - as in func
    * - shift
@@ -369,7 +374,10 @@ views and the netlist together in one OpenROAD session and checks that pins, dir
 notch and the pin list agree. It links the netlist with supply pins in a second session. It
 then times each mode at SS, TT and FF in OpenSTA from that corner's standalone SDC, the kit's
 and the macro's Liberty, the netlist and the SPEF, and compares the worst slacks with those of
-the sign-off run that judged the same database. Any difference over 0.5 ps fails, as does a
+the sign-off run of the same grade that judged the same database (``build/signoff/buea_pfe`` and
+``build/signoff/buea_pfe_950``), after checking that each grade's files carry that run's
+``clk`` period. The shift files are compared with both runs. Any difference over 0.5 ps fails,
+as does a
 missing view, a read error, a warning while reading the SDC or the SPEF, or a loaded driver
 without parasitics. For run R3's final database, with the view scripts of commit 1047e8c
 (``make views-check BUILD=build/r3``):

@@ -111,6 +111,30 @@ and taps, without the 5,617.9 um2 of macros.
      - as R3 (same netlist)
      - Release 1.0 (``release-1.0.rst``, ``signoff-final.txt``)
 
+   * - G0
+     - d4691d6
+     - 950 MHz grade, release RTL: placement, then a trial of the tree and routing
+     - -13.9 placed; -17.7 after the tree; -65.0 at global route, -32.4 after its repair;
+       -28.5 extracted after detailed routing (no ECO)
+     - -57.0 placed; -154.9 extracted
+     - +6.2 at SS after routing (FF not run)
+     - 0
+     - 0 router violations
+     - 12,129.2 placed
+     - 950 MHz grade: measurement and RTL changes (``grade-950-rtl.rst``)
+   * - G1
+     - eafbe39
+     - 950 MHz grade, changed RTL: placement
+     - +0.3 placed
+     - 0
+     - not timed
+     - not read
+     - not run
+     - 11,988.0 placed
+     - 950 MHz grade: measurement and RTL changes (``grade-950-rtl.rst``)
+
+Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
+
 Other records:
 
 - ``flow-vs-signoff-timing.rst``: the flow's and sign-off's timing on run R2's databases, the

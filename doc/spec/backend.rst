@@ -5,7 +5,9 @@ The stages after placement take the placed database and turn it into the routed 
 hand-off views. Each stage is a Tcl script run by OpenROAD in a session of its own, reads the
 previous stage's database and writes its own under ``build/backend``. The placed database comes
 from ``BACKEND_PLACED`` (``build/flow/placed.odb`` unless you set it), so you can start the
-stages from any placement.
+stages from any placement. Every stage, from synthesis on, times the design with the 950 MHz
+grade's constraints (``FLOW_CONFIG`` in ``mk/flow.mk``), because one layout must close at the
+grade and so also serves the 850 MHz product.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +154,10 @@ Synthesis ties the write-mask inputs of the 20 macros high through a single TIEH
 The 15 ps hold margin covers the block's hold loss in flat timing at the chip (4 to 6 ps on this
 platform) and the gap between placement and extracted parasitics. Note that the functional mode
 times the scan inputs for hold too, because the scan flops' Liberty has no condition on them.
-In shift, the clock gates' test enable is left free, because OpenSTA passes no clock through a
-gate whose test enable is held at 1 and would leave the AXI registers and the macros untimed.
+In shift, ``test_mode`` stays held at 1 as the mode's constraints set it. OpenSTA passes no clock
+through a kit clock gate whose test enable is held at 1, which would leave the AXI registers and
+the macros untimed, so hold repair reads the sequential Liberty through run-time copies whose
+gate fall arc has no condition, as the ECO and sign-off do.
 With one corner loaded, hold repair guards setup at that corner only, so the last hold pass runs
 at the slow corner and shows what the hold buffers cost setup.
 
@@ -236,7 +240,7 @@ and the final one (``final.odb``), in four sessions with one corner each:
        timing at the chip
    * - FF, ``shift``
      - hold under 5 ps
-     - as above, with ``test_mode`` freed as in hold repair
+     - as above, with ``test_mode`` held at 1 and the clock gates read as in hold repair
 
 MBIST's hold paths are the functional ones, so it has no pass of its own. Each pass reads the
 parasitics extracted after the last change. A pass with nothing to repair writes its input out

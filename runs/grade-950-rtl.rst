@@ -1,0 +1,160 @@
+950 MHz grade: measurement and RTL changes
+==========================================
+
+Release 1.0's RTL was synthesized and placed with the 950 MHz grade's constraints (``clk``
+1,052 ns, scan flops and clock gates in, 5% derates, 10% on the macros, 35 ps setup
+uncertainty, every port budget in ps as at 850 MHz). This is run G0. Its endpoints at SS in
+``func`` were sorted by slack bin and path class with ``make report-classes``
+(``flow/report_classes.tcl``), which names a class by the unit of its launching and capturing
+register or macro. The classes ordered the RTL changes, which were then placed as run G1.
+Placement has ideal clocks and parasitics estimated from placement.
+
+Cause
+-----
+
+Before timing repair, at global placement, G0 missed on 3,719 endpoints::
+
+  SLACK BINS global func (ps, 3719 endpoints under 0)
+       below to     -150     229
+        -150 to     -100     704
+        -100 to      -50    2313
+         -50 to      -25     220
+         -25 to        0     253
+
+The worst classes, with the depth of their worst path in cell stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 8 30
+
+   * - class (launch -> capture)
+     - worst (ps)
+     - endpoints
+     - depth
+     - what the path does
+   * - demand queue -> demand queue (``head_onehot``)
+     - -190.5
+     - 359
+     - 29
+     - the head's state through the completion kill and the pick back to the head
+   * - demand queue -> marks (``entry_age``)
+     - -178.3
+     - 218
+     - 25
+     - the same head logic, then the mark list's update
+   * - stream way macro -> ``s3_way_age``
+     - -171.1
+     - 16
+     - 25
+     - 240 ps of statistics macro read, about 110 ps of wire, then a 20-bit subtract as a ripple
+       of 18 ``MAJx2`` stages for the idle time's two age thresholds
+   * - demand queue -> dedupe macro pins
+     - -170.2
+     - 32
+     - 25
+     - the free-way pick onto the SRAM wrapper's write pins
+   * - issue queue -> ``probe_port``
+     - -139.5
+     - 45
+     - 29
+     - a 40-bit demand compare, the oldest-live-entry select, the entry mux and a second 40-bit
+       compare
+   * - dedupe -> intake ``filter_page``
+     - -118.4
+     - 2,689
+     - 21
+     - the registered completion's 64 filter compares feeding the enable of every filter register
+   * - stream -> ``s4_carry_state``
+     - -110.4
+     - 27
+     - 26
+     - the inter-arrival average of the forwarded entry
+   * - dedupe -> ``u_latency.chan_latency``
+     - -101.5
+     - 80
+     - 28
+     - a 16-way read of the channel's average, the moving-average sums and the write back
+   * - ``d2_now`` -> ``lat_cycles``
+     - -82.1
+     - 20
+     - 27
+     - the stamp subtract followed by a compare with the 20-bit limit
+   * - demand queue -> dedupe read clock gate enable
+     - -81.4
+     - 4
+     - 22
+     - the D0 arbitration into the gate's enable
+
+Timing repair (sizing, 1,635 swaps to SLVT, 122 buffers) then brought G0 to -13.9 ps at placement,
+with 12,129.2 um2 of cells and taps (52.8% of the core L) against release 1.0's 11,870.6 um2 at
+the same stage. The clock tree and routing cost margin after that: in a trial of the later stages
+on G0, setup read -17.7 ps after the tree and hold repair and -65.0 ps at global route before
+repair, and G0's extra area left little of the utilization band for the tree.
+
+Fix
+---
+
+Each change keeps every result in its cycle, so the function at the ports, the pipelines and the
+models are unchanged. Each changed module except the dedupe table is proved equal to its
+release version (``make formal``, Timing equivalence proofs in the models chapter).
+
+- Issue queue: the demand-page compare is made a cycle ahead from the next entry pages, the oldest
+  live entry is picked one-hot from masks of the head and count, and the probe compare of every
+  entry is formed beside the select.
+- Intake: the record decision compares the registered completion with the miss directly, so the
+  completion compares drive only the valid bits.
+- Stream way: idle >= 2^k holds exactly when bits 19 to k of the difference are not all zero,
+  which is decided from equalities of the way's last time against the read time and the read
+  time less one (registered in S2) and a short borrow, with no carry chain after the macro.
+- Demand queue: the head's valid bit and set are registers, and the next head is found for each
+  outcome of pop and push before those late signals choose.
+- Timers: the mark counter holds its cycle number, so the swap compare has no increment ahead.
+- Dedupe table: the fill-latency clamp tests bits 23 to 20 of the difference.
+
+Two changes were tried and taken back, because the flow built them slower: a carry-save form of
+the inter-arrival average (worst path of its class -134.9 to -252.9 ps) and a single rounded sum
+in the latency monitor (-101.5 to -143.6 ps). Two more were left out because no proof covered
+them: a D0 page read from the head and a pick term of the dedupe table.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - endpoints below 0 before repair
+     - worst before repair (ps)
+     - placed WNS / TNS (ps)
+     - cells and taps placed (um2)
+     - SLVT cells
+   * - G0
+     - release 1.0
+     - 3,719
+     - -190.5
+     - -13.9 / -57.0
+     - 12,129.2 (52.8%)
+     - 1,573 (1.9%)
+   * - G1
+     - eafbe39
+     - 1,549
+     - -163.7
+     - +0.3 / 0
+     - 11,988.0 (52.4%)
+     - 441 (0.5%)
+
+Synthesis gave 16,614.9 um2 with the macros for G1 against 16,646.8 for G0. The targeted classes
+at global placement in G1: ``head_onehot`` -97.9 (was -190.5), demand queue to marks -84.5 (was
+-178.3), the way age gone from the list (was -171.1), dedupe macro pins -112.8 (was -170.2),
+``probe_port`` gone (was -139.5), completion to filter gone (was -118.4), ``lat_cycles``
+-68.9 (was -82.1). The classes that now lead, before repair, are the candidate page
+(-163.7), ``s4_carry_page`` (-140.5) and the mark list (-113.4). Placement varies by 20 to 45 ps
+between netlists on classes that did not change, so a small difference is not a result.
+
+G1's placed timing is within 5% of 1.052 ns with everything in, so the RTL is frozen at it
+for the grade. The port paths at G1's placement, with ideal clocks, keep at least 78.1 ps
+(``pf_ready``); with the tree built on G0 they kept 61.9 ps for ``pf_ready`` and 184.9 ps for
+``pf_*``, whose launching register sat 21 ps after the mean clock arrival.
+
+Not checked here: the tree, routing and sign-off of G1, which the next record covers.
