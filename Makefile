@@ -25,6 +25,7 @@ help:
 	@echo "make signoff         every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make model           the Murphi models (needs rumur)"
 	@echo "make formal          the read-slot proof, the timing equivalence proofs and their failing mutants (needs sby, z3)"
+	@echo "make equiv-dedupe    random miter of the dedupe table against the release RTL, with a failing mutant (needs verilator)"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make grades          write the 950 MHz grade's design file from design.json"
 

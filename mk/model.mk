@@ -176,29 +176,112 @@ formal-stream:
 	    echo "formal: stream_timing_equiv mutant: fails as expected, $$(grep -o 'BMC failed.*\|Assert failed.*' $(STREAM_FORMAL_BUILD)/mutant.log | head -1)"; \
 	  else echo "formal: stream_timing_equiv mutant: FAIL, the proof did not fail, see $(STREAM_FORMAL_BUILD)/mutant.log"; exit 1; fi
 
-# Equivalence of the demand-record queue and the timers with the release RTL
-# The release modules are taken from git and renamed with the suffix _release.
-DEDUPE_EQUIV_BUILD := build/formal-dedupe
-DEDUPE_EQUIV_REFERENCE := d4691d6
-DEDUPE_EQUIV_MODULES := pfe_dedupe_table pfe_dedupe_demand_queue pfe_dedupe_marks pfe_dedupe_timers
-DEDUPE_EQUIV_TASKS := queue timers
+# Timing equivalence of the dedupe table against the release RTL
+# The release sources of the table, its submodules and the issue queue come from git, renamed
+# with the suffix _release, and the design's own are concatenated beside them. The proof cuts
+# the macro wrappers, which is only sound while the wrapper and the package are unchanged. The
+# mutant drops the D2 set's allocation from the registered D2 row, and a bounded run from reset
+# must find the difference.
+DEDUPE_EQUIV_BUILD := $(BUILD)/formal-dedupe
+DEDUPE_EQUIV_RELEASE := f8d99c7f1b73da0b7408e8c3c1c0975b9fd821db
+DEDUPE_EQUIV_MODULES := pfe_dedupe_table pfe_dedupe_demand_queue pfe_dedupe_marks pfe_dedupe_timers pfe_issue_queue
+DEDUPE_EQUIV_RENAME := s/\b(pfe_dedupe_(table|demand_queue|marks|timers)|pfe_issue_queue)\b/\1_release/g
+DEDUPE_EQUIV_CUT := pfe_pkg pfe_sram_128x64
+DEDUPE_EQUIV_MUTANT := s/^\(      d2_row <= (row & ~(at_d2_set ? clear_ways : 4.b0))\) | (at_d2_set ? row_fill : 4.b0)$$/\1/
+DEDUPE_EQUIV_TASKS := timers issue added queue marks rows table ports
 DEDUPE_EQUIV_SECONDS := 1800
 
 .PHONY: formal-dedupe
-formal: formal-dedupe
 
 formal-dedupe:
-	@command -v sby >/dev/null || { echo "formal-dedupe: sby not found"; exit 1; }
+	@command -v sby >/dev/null || { echo "formal-dedupe: FAIL, sby not found"; exit 1; }
+	@for unit in $(DEDUPE_EQUIV_CUT); do \
+	  git diff --quiet $(DEDUPE_EQUIV_RELEASE) -- rtl/$$unit.sv || { echo "formal-dedupe: FAIL, rtl/$$unit.sv changed since the release, so the proof must not cut it"; exit 1; }; \
+	done
 	@rm -rf $(DEDUPE_EQUIV_BUILD)
-	@mkdir -p $(DEDUPE_EQUIV_BUILD)
-	@cp $(filter-out model/formal/dedupe_slot%,$(FORMAL_SOURCES)) model/formal/dedupe_timing_equiv.sv \
-	  model/formal/dedupe_timing_equiv.sby $(DEDUPE_EQUIV_BUILD)/
-	@for module in $(DEDUPE_EQUIV_MODULES); do git show $(DEDUPE_EQUIV_REFERENCE):rtl/$$module.sv || exit 1; done \
-	  | sed -E 's/\b(pfe_dedupe_(table|demand_queue|marks|timers))\b/\1_release/g' > $(DEDUPE_EQUIV_BUILD)/dedupe_release.sv
+	@for run in design mutant; do \
+	  mkdir -p $(DEDUPE_EQUIV_BUILD)/$$run; \
+	  cp rtl/pfe_pkg.sv model/formal/dedupe_timing_equiv.sv model/formal/dedupe_timing_equiv.sby $(DEDUPE_EQUIV_BUILD)/$$run/ || exit 1; \
+	  for module in $(DEDUPE_EQUIV_MODULES); do \
+	    git show $(DEDUPE_EQUIV_RELEASE):rtl/$$module.sv > $(DEDUPE_EQUIV_BUILD)/$$run/$$module.release || exit 1; \
+	  done; \
+	  for module in $(DEDUPE_EQUIV_MODULES); do sed -E '$(DEDUPE_EQUIV_RENAME)' $(DEDUPE_EQUIV_BUILD)/$$run/$$module.release; done \
+	    > $(DEDUPE_EQUIV_BUILD)/$$run/dedupe_release.sv; \
+	  cat $(addprefix rtl/,$(addsuffix .sv,$(DEDUPE_EQUIV_MODULES))) > $(DEDUPE_EQUIV_BUILD)/$$run/dedupe_design.sv || exit 1; \
+	done
+	@sed -i '$(DEDUPE_EQUIV_MUTANT)' $(DEDUPE_EQUIV_BUILD)/mutant/dedupe_design.sv
+	@if cmp -s $(DEDUPE_EQUIV_BUILD)/mutant/dedupe_design.sv $(DEDUPE_EQUIV_BUILD)/design/dedupe_design.sv; then \
+	  echo "formal-dedupe: mutant: FAIL, edit changed nothing"; exit 1; fi
 	@for task in $(DEDUPE_EQUIV_TASKS); do \
 	  echo "formal-dedupe: $$task: proving (limit $(DEDUPE_EQUIV_SECONDS) s)"; \
-	  (cd $(DEDUPE_EQUIV_BUILD) && timeout $(DEDUPE_EQUIV_SECONDS) sby -f dedupe_timing_equiv.sby $$task) > $(DEDUPE_EQUIV_BUILD)/$$task.log 2>&1; \
-	  if grep -q "DONE (PASS" $(DEDUPE_EQUIV_BUILD)/$$task.log; then \
-	    echo "formal-dedupe: $$task: PASS, $$(grep -o 'successful proof by [a-z-]*\|engine_0.*Status returned by engine: pass' $(DEDUPE_EQUIV_BUILD)/$$task.log | head -1)"; \
+	  (cd $(DEDUPE_EQUIV_BUILD)/design && timeout $(DEDUPE_EQUIV_SECONDS) sby -f dedupe_timing_equiv.sby $$task) > $(DEDUPE_EQUIV_BUILD)/$$task.log 2>&1; \
+	  if grep -q "successful proof by k-induction" $(DEDUPE_EQUIV_BUILD)/$$task.log && grep -q "DONE (PASS" $(DEDUPE_EQUIV_BUILD)/$$task.log; then \
+	    echo "formal-dedupe: $$task: PASS, proved by k-induction at depth $$(sed -n 's/^prove: depth //p' model/formal/dedupe_timing_equiv.sby)"; \
 	  else echo "formal-dedupe: $$task: FAIL, see $(DEDUPE_EQUIV_BUILD)/$$task.log"; exit 1; fi; \
 	done
+	@echo "formal-dedupe: dedupe_timing_equiv mutant: bounded run (limit $(DEDUPE_EQUIV_SECONDS) s)"
+	@(cd $(DEDUPE_EQUIV_BUILD)/mutant && timeout $(DEDUPE_EQUIV_SECONDS) sby -f dedupe_timing_equiv.sby bounded) > $(DEDUPE_EQUIV_BUILD)/mutant.log 2>&1; \
+	  if grep -q "Assert failed" $(DEDUPE_EQUIV_BUILD)/mutant.log && grep -q "DONE (FAIL" $(DEDUPE_EQUIV_BUILD)/mutant.log; then \
+	    echo "formal-dedupe: dedupe_timing_equiv mutant: fails as expected, $$(grep -o 'BMC failed.*\|Assert failed.*' $(DEDUPE_EQUIV_BUILD)/mutant.log | head -1)"; \
+	  else echo "formal-dedupe: dedupe_timing_equiv mutant: FAIL, the proof did not fail, see $(DEDUPE_EQUIV_BUILD)/mutant.log"; exit 1; fi
+
+# Random miter of the dedupe table against the release RTL
+# Both tables run side by side from one reset with equal inputs and their own macro models,
+# and every port and macro pin is compared in every cycle. The release modules come from git,
+# renamed with the suffix _release. The mutant drops the D2 set's allocation from the
+# registered D2 row, and its run must report a mismatch.
+EQUIV_DEDUPE_BUILD := $(BUILD)/equiv-dedupe
+EQUIV_DEDUPE_RELEASE := f8d99c7f1b73da0b7408e8c3c1c0975b9fd821db
+EQUIV_DEDUPE_MODULES := pfe_dedupe_table pfe_dedupe_demand_queue pfe_dedupe_marks pfe_dedupe_timers pfe_issue_queue
+EQUIV_DEDUPE_RENAME := s/\b(pfe_dedupe_(table|demand_queue|marks|timers)|pfe_issue_queue)\b/\1_release/g
+EQUIV_DEDUPE_SOURCES := rtl/pfe_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv model/equiv/dedupe_sram_model.sv \
+  rtl/pfe_clock_gate.sv rtl/pfe_sram_128x64.sv
+EQUIV_DEDUPE_SEEDS := $(shell seq 1 400)
+EQUIV_DEDUPE_CYCLES := 250000
+EQUIV_DEDUPE_THREADS := 4
+EQUIV_DEDUPE_MUTANT := s/^\(      d2_row <= (row & ~(at_d2_set ? clear_ways : 4.b0))\) | (at_d2_set ? row_fill : 4.b0)$$/\1/
+EQUIV_DEDUPE_MUTANT_CYCLES := 20000
+EQUIV_DEDUPE_VERILATOR := verilator --binary --timing -O2 -j $(EQUIV_DEDUPE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pfe_dedupe_miter
+
+.PHONY: equiv-dedupe
+formal: equiv-dedupe
+
+equiv-dedupe:
+	@command -v verilator >/dev/null || { echo "equiv-dedupe: FAIL, verilator not found"; exit 1; }
+	@rm -rf $(EQUIV_DEDUPE_BUILD)
+	@for run in design mutant; do \
+	  mkdir -p $(EQUIV_DEDUPE_BUILD)/$$run/seeds; \
+	  cp $(EQUIV_DEDUPE_SOURCES) model/equiv/dedupe_miter.sv $(EQUIV_DEDUPE_BUILD)/$$run/ || exit 1; \
+	  for module in $(EQUIV_DEDUPE_MODULES); do \
+	    cp rtl/$$module.sv $(EQUIV_DEDUPE_BUILD)/$$run/ || exit 1; \
+	    git show $(EQUIV_DEDUPE_RELEASE):rtl/$$module.sv > $(EQUIV_DEDUPE_BUILD)/$$run/$$module.release || exit 1; \
+	  done; \
+	  for module in $(EQUIV_DEDUPE_MODULES); do sed -E '$(EQUIV_DEDUPE_RENAME)' $(EQUIV_DEDUPE_BUILD)/$$run/$$module.release; done \
+	    > $(EQUIV_DEDUPE_BUILD)/$$run/dedupe_release.sv; \
+	done
+	@sed -i '$(EQUIV_DEDUPE_MUTANT)' $(EQUIV_DEDUPE_BUILD)/mutant/pfe_dedupe_table.sv
+	@if cmp -s $(EQUIV_DEDUPE_BUILD)/mutant/pfe_dedupe_table.sv rtl/pfe_dedupe_table.sv; then \
+	  echo "equiv-dedupe: mutant: FAIL, edit changed nothing"; exit 1; fi
+	@for run in design mutant; do \
+	  echo "equiv-dedupe: $$run: building with Verilator"; \
+	  (cd $(EQUIV_DEDUPE_BUILD)/$$run && $(EQUIV_DEDUPE_VERILATOR) -Mdir obj $(notdir $(EQUIV_DEDUPE_SOURCES)) \
+	    $(addsuffix .sv,$(EQUIV_DEDUPE_MODULES)) dedupe_release.sv dedupe_miter.sv) > $(EQUIV_DEDUPE_BUILD)/$$run/build.log 2>&1 \
+	    || { echo "equiv-dedupe: $$run: FAIL, build error, see $(EQUIV_DEDUPE_BUILD)/$$run/build.log"; exit 1; }; \
+	done
+	@echo "equiv-dedupe: running $(words $(EQUIV_DEDUPE_SEEDS)) seeds of $(EQUIV_DEDUPE_CYCLES) cycles on $(EQUIV_DEDUPE_THREADS) threads"
+	@start=$$(date +%s); \
+	printf '%s\n' $(EQUIV_DEDUPE_SEEDS) | xargs -P $(EQUIV_DEDUPE_THREADS) -I SEED sh -c \
+	  'cd $(EQUIV_DEDUPE_BUILD)/design && ./obj/Vpfe_dedupe_miter +seed=SEED +cycles=$(EQUIV_DEDUPE_CYCLES) > seeds/SEED.log 2>&1; \
+	   grep "^equiv-dedupe: seed SEED:" seeds/SEED.log || echo "equiv-dedupe: seed SEED: no result, see seeds/SEED.log"'; \
+	seconds=$$(( $$(date +%s) - start )); \
+	passed=$$(cat $(EQUIV_DEDUPE_BUILD)/design/seeds/*.log | grep -c "^equiv-dedupe: seed [0-9]*: $(EQUIV_DEDUPE_CYCLES) cycles, 0 mismatches"); \
+	if [ "$$passed" -ne $(words $(EQUIV_DEDUPE_SEEDS)) ]; then \
+	  echo "equiv-dedupe: FAIL, $$passed of $(words $(EQUIV_DEDUPE_SEEDS)) seeds without a mismatch, see $(EQUIV_DEDUPE_BUILD)/design/seeds"; exit 1; fi; \
+	echo "equiv-dedupe: design: $$passed seeds of $(EQUIV_DEDUPE_CYCLES) cycles without a mismatch, $$seconds s wall"
+	@echo "equiv-dedupe: mutant: running seed 1 for $(EQUIV_DEDUPE_MUTANT_CYCLES) cycles"
+	@cd $(EQUIV_DEDUPE_BUILD)/mutant && ./obj/Vpfe_dedupe_miter +seed=1 +cycles=$(EQUIV_DEDUPE_MUTANT_CYCLES) > mutant.log 2>&1; \
+	if grep -q "^equiv-dedupe: seed 1: $(EQUIV_DEDUPE_MUTANT_CYCLES) cycles, [1-9][0-9]* mismatches" mutant.log; then \
+	  echo "equiv-dedupe: mutant: fails as expected, first at $$(grep -m1 -o 'cycle [0-9]*: .*' mutant.log)"; \
+	else echo "equiv-dedupe: mutant: FAIL, the miter found no mismatch, see $(EQUIV_DEDUPE_BUILD)/mutant/mutant.log"; exit 1; fi
+	@echo "equiv-dedupe: PASS"

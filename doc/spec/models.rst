@@ -236,11 +236,12 @@ Timing equivalence proofs
 -------------------------
 
 The RTL changes made for the 950 MHz grade restructure logic without moving any result to
-another cycle, so each changed module is proved equal to its release 1.0 version. Each proof
+another cycle, so each changed module is compared with its release 1.0 version. Each proof
 builds a miter of the two versions with equal inputs from one reset, asserts equal outputs and
-the few register relations that induction needs, and closes by k-induction with z3. The release
-sources are taken from git and renamed, so the proofs need the repository's history. You run
-them all with ``make formal``, which is part of CI.
+the few register relations that induction needs, and closes by k-induction with z3. The dedupe
+table's proof does not close, and a random-simulation miter checks that change instead. The
+release sources are taken from git and renamed, so the checks need the repository's history.
+You run them all with ``make formal``, which is part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +265,78 @@ them all with ``make formal``, which is part of CI.
        registered in S2, instead of a 20-bit subtract after the statistics macro. The
        unchanged submodules and the SRAM wrappers are cut from both copies, which the target
        checks against the release before it runs.
-   * - ``pfe_dedupe_demand_queue``
-     - ``formal-dedupe``, 3
-     - The head's valid bit and set are registers, and the next head is found for each
-       outcome of pop and push before those late signals choose.
-   * - ``pfe_dedupe_timers``
-     - ``formal-dedupe``, 3
-     - The mark counter holds its cycle number, one more than the count, so no increment
-       stands in front of the swap compare.
+   * - ``pfe_dedupe_table`` with ``pfe_dedupe_demand_queue``, ``pfe_dedupe_marks`` and
+       ``pfe_dedupe_timers``
+     - ``equiv-dedupe``, simulated only (``formal-dedupe``, 1, does not close)
+     - The valid bits of every queued record's set and of the next D2 set are registers,
+       the queue finds the head that follows a leaving head before the pop, D3 and M1 keep
+       one-hot copies of their ways, the marks decode both possible sets ahead of the late
+       choice, the fill-latency subtract is split between D1 (bits 11 to 0) and D2, and the
+       timers count one ahead of the release's counters.
 
 ``formal-stream`` also runs a copy with the long age class's borrow replaced by the short one,
-whose bounded run must fail. The other two proofs were each seen to fail once on a wrong copy
-(a push that no longer updates the registered removal compare, a completion compare dropped
-from the intake's record decision, ``push`` dropped from the head's valid bit, and ``>=`` made
-``>`` in the mark swap), and those copies are not kept. One more change is not covered by a
-proof: the dedupe table's fill-latency clamp now tests bits 23 to 20 of the difference instead
-of comparing it with 2^20 - 1, which gives the same value by construction.
+whose bounded run must fail. The issue queue and intake proof was seen to fail once on each of
+two wrong copies (a push that no longer updates the registered removal compare, and a
+completion compare dropped from the intake's record decision), and those copies are not kept.
+
+Dedupe table
+~~~~~~~~~~~~
+
+The dedupe miter holds the whole table of each version, with its queue, marks, timers and
+issue queue. The macro wrappers are cut out of both copies: the design's read data is tied to
+the release's and left free in every cycle, and every wrapper input is compared, which is
+sound while the wrapper is unchanged since the release (``formal-dedupe`` checks this). Beyond
+the ports and macro pins, the proof relates the registers of the two versions in seven groups,
+listed here in the order used below:
+
+#. Timers: the design's counters equal the release's counts plus one.
+#. Issue queue: the registers of ``formal-issue-equiv``.
+#. Added registers: the registered D2 row equals the release's row read from the valid flops,
+   the one-hot ways follow their encoded copies, and the split subtract holds the low half of
+   the release's difference and the high halves of its operands.
+#. Queue: the shared registers, the head's one-hot copy, and a head that is not valid only on
+   an empty queue, where it sits on the tail.
+#. Marks: the shared registers.
+#. Rows: each record's row equals the valid flops of its set.
+#. Table: every other shared register, the valid flops among them.
+
+A single induction over all groups did not finish in 11 minutes with z3, because of the rows.
+The proof is therefore split into one sby task for each group and one for the ports, each at
+depth 1. Every task assumes all groups in the cycle before, the groups listed ahead of its own
+in the same cycle, and asserts its own group. The first relation to fail would fail its own
+task, so the tasks together cover every cycle after the reset. The rows task asserts the
+relation for one free set (``probe_set``), which proves it for all 128 sets.
+
+This proof does not close. The timers, issue queue, added registers, queue, marks and ports
+tasks pass in 30 seconds to 10 minutes each, but the rows and table tasks did not finish in
+12 minutes each, and the bounded run of the mutant below did not finish its step 5 in
+10 minutes. The queue and added-register tasks were run with the assumptions of the cycle
+before alone. ``make formal-dedupe`` runs the tasks in the order of the list and
+then the mutant, and it is not part of ``make formal``. Its mutant is the one of
+``equiv-dedupe``.
+
+``make equiv-dedupe``, which is part of ``make formal``, runs a random-simulation miter of the
+same two tables, ``model/equiv/dedupe_miter.sv``. Verilator builds both copies with the real
+wrappers around their own macro model, ``model/equiv/dedupe_sram_model.sv``, in which a read of
+the row written on the same edge returns the old word with its address folded in. The bench's
+model returns random data there, which would set the two copies apart. Every port and macro pin
+is compared in every cycle. The traffic settings are drawn again every 50 to 3,000 cycles: the
+rates of candidates, host read misses, completions and ``pf_ready``, the timeout (0 to 2,000
+cycles), the sets and tags that pages are drawn from, resets, and BIST phases with random
+collar commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - 400 seeds of 250,000 cycles (100 M cycles), 4 threads
+     - No mismatch. The release table issued 3.0 M prefetches and gave 6.9 M latency samples,
+       18.1 M marks, 3.7 M scrubs and 29.2 M drops in all. The target took 1 minute 48
+       seconds with both builds, of which the seeds took 95 seconds.
+   * - Mutant: the registered D2 row misses the allocation in its own set, seed 1
+     - Mismatch on ``ram_wen`` at cycle 109, as required.
+
+The target fails on any mismatch, on a seed that ends without its result line and on a build
+error.

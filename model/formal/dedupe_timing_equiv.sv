@@ -1,227 +1,400 @@
-// Dedupe timing equivalence
+// Dedupe table timing equivalence
 
-// compare the demand-record queue with its release version
-module dedupe_queue_equiv
-  import pfe_pkg::*;
-(
-  input logic              clk,
-  input logic              rst,
-  input logic              push,
-  input logic [PAGE_W-1:0] push_page,
-  input logic [7:0]        merge,
-  input logic              pop,
-  input logic [7:0]        kill,
-  input logic              check_issue,
-  input logic [2:0]        check_issue_index,
-  input logic              check_done,
-  input logic [2:0]        check_done_index
-);
-
-  logic [7:0]        release_entry_valid;
-  logic [7:0]        release_entry_checking;
-  logic [7:0]        release_entry_young;
-  logic [7:0]        release_entry_fresh;
-  logic [PAGE_W-1:0] release_entry_page [8];
-  logic              release_head_valid;
-  logic [2:0]        release_head_index;
-  logic [PAGE_W-1:0] release_head_page;
-  logic [1:0]        release_head_age;
-  logic              release_unchecked_valid;
-  logic [2:0]        release_unchecked_index;
-  logic              release_full;
-  logic [2:0]        release_tail_index;
-
-  logic [7:0]        design_entry_valid;
-  logic [7:0]        design_entry_checking;
-  logic [7:0]        design_entry_young;
-  logic [7:0]        design_entry_fresh;
-  logic [PAGE_W-1:0] design_entry_page [8];
-  logic              design_head_valid;
-  logic [2:0]        design_head_index;
-  logic [PAGE_W-1:0] design_head_page;
-  logic [1:0]        design_head_age;
-  logic              design_unchecked_valid;
-  logic [2:0]        design_unchecked_index;
-  logic              design_full;
-  logic [2:0]        design_tail_index;
-
-  pfe_dedupe_demand_queue_release u_release (
-    .clk(clk),
-    .rst(rst),
-    .push(push),
-    .push_page(push_page),
-    .merge(merge),
-    .pop(pop),
-    .kill(kill),
-    .check_issue(check_issue),
-    .check_issue_index(check_issue_index),
-    .check_done(check_done),
-    .check_done_index(check_done_index),
-    .entry_valid(release_entry_valid),
-    .entry_checking(release_entry_checking),
-    .entry_young(release_entry_young),
-    .entry_fresh(release_entry_fresh),
-    .entry_page(release_entry_page),
-    .head_valid(release_head_valid),
-    .head_index(release_head_index),
-    .head_page(release_head_page),
-    .head_age(release_head_age),
-    .unchecked_valid(release_unchecked_valid),
-    .unchecked_index(release_unchecked_index),
-    .full(release_full),
-    .tail_index(release_tail_index)
-  );
-
-  pfe_dedupe_demand_queue u_design (
-    .clk(clk),
-    .rst(rst),
-    .push(push),
-    .push_page(push_page),
-    .merge(merge),
-    .pop(pop),
-    .kill(kill),
-    .check_issue(check_issue),
-    .check_issue_index(check_issue_index),
-    .check_done(check_done),
-    .check_done_index(check_done_index),
-    .entry_valid(design_entry_valid),
-    .entry_checking(design_entry_checking),
-    .entry_young(design_entry_young),
-    .entry_fresh(design_entry_fresh),
-    .entry_page(design_entry_page),
-    .head_valid(design_head_valid),
-    .head_index(design_head_index),
-    .head_page(design_head_page),
-    .head_age(design_head_age),
-    .unchecked_valid(design_unchecked_valid),
-    .unchecked_index(design_unchecked_index),
-    .full(design_full),
-    .tail_index(design_tail_index)
-  );
-
-  // start both copies from one reset
-  logic reset_seen = 1'b0;
-
-  always_comb begin
-    if (!reset_seen) begin
-      assume (rst);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // prove equal outputs
-  always_comb begin
-    if (reset_seen) begin
-      assert (design_entry_valid == release_entry_valid);
-      assert (design_entry_checking == release_entry_checking);
-      assert (design_entry_young == release_entry_young);
-      assert (design_entry_fresh == release_entry_fresh);
-      for (int i = 0; i < 8; i++) begin
-        assert (design_entry_page[i] == release_entry_page[i]);
-      end
-      assert (design_head_valid == release_head_valid);
-      assert (design_head_index == release_head_index);
-      assert (design_head_page == release_head_page);
-      assert (design_head_age == release_head_age);
-      assert (design_unchecked_valid == release_unchecked_valid);
-      assert (design_unchecked_index == release_unchecked_index);
-      assert (design_full == release_full);
-      assert (design_tail_index == release_tail_index);
-    end
-  end
-
-  // Assert the state correspondence as well, because the outputs alone do not make the
-  // induction step close.
-  always_comb begin
-    if (reset_seen) begin
-      assert (u_design.head_pointer == u_release.head_pointer);
-      assert (u_design.window_pointer == u_release.window_pointer);
-      assert (u_design.tail_pointer == u_release.tail_pointer);
-      assert (u_design.head_onehot == u_release.head_onehot);
-      assert (u_design.entry_checked == u_release.entry_checked);
-      for (int i = 0; i < 8; i++) begin
-        assert (u_design.entry_age[i] == u_release.entry_age[i]);
-      end
-      assert (u_release.head_onehot == 8'(1 << u_release.head_pointer[2:0]));
-      assert (u_design.head_valid == |(u_design.entry_valid & u_design.head_onehot));
-      assert (u_design.head_set == u_design.entry_page[u_design.head_pointer[2:0]][SET_W-1:0]);
-    end
-  end
-
-endmodule
-
-// compare the timers with their release version
-module dedupe_timers_equiv
+module pfe_dedupe_table_equiv
   import pfe_pkg::*;
 (
   input logic                 clk,
   input logic                 rst,
+  input logic                 test_mode,
+  input logic                 init_done,
+  input logic                 bist_mode,
   input logic [TIMEOUT_W-1:0] fill_timeout,
-  input logic                 stall
+  input logic                 cand_valid,
+  input logic [PAGE_W-1:0]    cand_page,
+  input logic [3:0]           cand_priority,
+  input logic                 dem_valid,
+  input logic [PAGE_W-1:0]    dem_page,
+  input logic                 cpl_valid,
+  input logic [PAGE_W-1:0]    cpl_page,
+  input logic [3:0]           cpl_channel,
+  input logic                 pf_ready,
+  input bist_cmd_t            bist_cmd,
+  input logic [1:0]           bist_group_sel,
+  input logic [SET_W-1:0]     probe_set
 );
 
-  logic [TIMEOUT_W-1:0] release_now;
-  logic [3:0]           release_epoch;
-  logic                 release_mark_swap;
-  logic                 release_holdoff;
-  logic [TIMEOUT_W-1:0] design_now;
-  logic [3:0]           design_epoch;
-  logic                 design_mark_swap;
-  logic                 design_holdoff;
+  localparam int WAYS = DEDUPE_WAYS;
 
-  pfe_dedupe_timers_release u_release (
+  // index 0 is the release table, index 1 the design
+  logic                   pf_valid [2];
+  logic [PAGE_W-1:0]      pf_page [2];
+  logic [3:0]             pf_channel [2];
+  logic [3:0]             pf_priority [2];
+  logic                   lat_valid [2];
+  logic [3:0]             lat_channel [2];
+  logic [LATENCY_W-1:0]   lat_cycles [2];
+  logic                   holdoff [2];
+  logic [8:0]             events [2];
+  logic [WAYS-1:0]        bist_fail [2];
+
+  pfe_dedupe_table_release u_release (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
+    .init_done(init_done),
+    .bist_mode(bist_mode),
     .fill_timeout(fill_timeout),
-    .stall(stall),
-    .now(release_now),
-    .epoch(release_epoch),
-    .mark_swap(release_mark_swap),
-    .holdoff(release_holdoff)
+    .cand_valid(cand_valid),
+    .cand_page(cand_page),
+    .cand_priority(cand_priority),
+    .dem_valid(dem_valid),
+    .dem_page(dem_page),
+    .cpl_valid(cpl_valid),
+    .cpl_page(cpl_page),
+    .cpl_channel(cpl_channel),
+    .pf_valid(pf_valid[0]),
+    .pf_ready(pf_ready),
+    .pf_page(pf_page[0]),
+    .pf_channel(pf_channel[0]),
+    .pf_priority(pf_priority[0]),
+    .lat_valid(lat_valid[0]),
+    .lat_channel(lat_channel[0]),
+    .lat_cycles(lat_cycles[0]),
+    .holdoff(holdoff[0]),
+    .prefetch_event(events[0][0]),
+    .dedupe_drop_event(events[0][1]),
+    .completion_event(events[0][2]),
+    .cpl_unmatched_event(events[0][3]),
+    .scrubbed_event(events[0][4]),
+    .reset_drop_event(events[0][5]),
+    .untracked_mark_event(events[0][6]),
+    .queue_removed_event(events[0][7]),
+    .slot_lost_event(events[0][8]),
+    .bist_cmd(bist_cmd),
+    .bist_group_sel(bist_group_sel),
+    .bist_fail(bist_fail[0])
   );
 
-  pfe_dedupe_timers u_design (
+  pfe_dedupe_table u_design (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
+    .init_done(init_done),
+    .bist_mode(bist_mode),
     .fill_timeout(fill_timeout),
-    .stall(stall),
-    .now(design_now),
-    .epoch(design_epoch),
-    .mark_swap(design_mark_swap),
-    .holdoff(design_holdoff)
+    .cand_valid(cand_valid),
+    .cand_page(cand_page),
+    .cand_priority(cand_priority),
+    .dem_valid(dem_valid),
+    .dem_page(dem_page),
+    .cpl_valid(cpl_valid),
+    .cpl_page(cpl_page),
+    .cpl_channel(cpl_channel),
+    .pf_valid(pf_valid[1]),
+    .pf_ready(pf_ready),
+    .pf_page(pf_page[1]),
+    .pf_channel(pf_channel[1]),
+    .pf_priority(pf_priority[1]),
+    .lat_valid(lat_valid[1]),
+    .lat_channel(lat_channel[1]),
+    .lat_cycles(lat_cycles[1]),
+    .holdoff(holdoff[1]),
+    .prefetch_event(events[1][0]),
+    .dedupe_drop_event(events[1][1]),
+    .completion_event(events[1][2]),
+    .cpl_unmatched_event(events[1][3]),
+    .scrubbed_event(events[1][4]),
+    .reset_drop_event(events[1][5]),
+    .untracked_mark_event(events[1][6]),
+    .queue_removed_event(events[1][7]),
+    .slot_lost_event(events[1][8]),
+    .bist_cmd(bist_cmd),
+    .bist_group_sel(bist_group_sel),
+    .bist_fail(bist_fail[1])
   );
 
   // start both copies from one reset
+  logic first_cycle = 1'b1;
   logic reset_seen = 1'b0;
 
-  always_comb begin
-    if (!reset_seen) begin
-      assume (rst);
-    end
-  end
-
   always_ff @(posedge clk) begin
+    first_cycle <= 1'b0;
     if (rst) begin
       reset_seen <= 1'b1;
     end
   end
 
-  // prove equal outputs and the counter correspondence
   always_comb begin
-    if (reset_seen) begin
-      assert (design_now == release_now);
-      assert (design_epoch == release_epoch);
-      assert (design_mark_swap == release_mark_swap);
-      assert (design_holdoff == release_holdoff);
-      assert (u_design.epoch_count == u_release.epoch_count);
-      assert (u_design.holdoff_count == u_release.holdoff_count);
-      assert (u_design.mark_number == {1'b0, u_release.mark_count} + 1'b1);
+    if (first_cycle) begin
+      assume (rst);
     end
   end
+
+  // compare the ports and the macro pins
+  // The macro wrappers are cut out by the proof script and their read data is shared, so
+  // every wrapper input is compared here.
+  logic ports_equal;
+
+  always_comb begin
+    ports_equal = pf_valid[0] == pf_valid[1];
+    ports_equal &= pf_page[0] == pf_page[1];
+    ports_equal &= pf_channel[0] == pf_channel[1];
+    ports_equal &= pf_priority[0] == pf_priority[1];
+    ports_equal &= lat_valid[0] == lat_valid[1];
+    ports_equal &= lat_channel[0] == lat_channel[1];
+    ports_equal &= lat_cycles[0] == lat_cycles[1];
+    ports_equal &= holdoff[0] == holdoff[1];
+    ports_equal &= events[0] == events[1];
+    ports_equal &= bist_fail[0] == bist_fail[1];
+    ports_equal &= u_release.ram_ren == u_design.ram_ren;
+    ports_equal &= u_release.ram_raddr == u_design.ram_raddr;
+    ports_equal &= u_release.ram_wen == u_design.ram_wen;
+    for (int w = 0; w < WAYS; w++) begin
+      ports_equal &= u_release.ram_waddr[w] == u_design.ram_waddr[w];
+      ports_equal &= u_release.ram_wdata[w] == u_design.ram_wdata[w];
+    end
+  end
+
+  // relate the table registers
+  logic table_related;
+
+  always_comb begin
+    table_related = u_release.cpl_held == u_design.cpl_held;
+    table_related &= u_release.cpl_page_held == u_design.cpl_page_held;
+    table_related &= u_release.cpl_channel_held == u_design.cpl_channel_held;
+    for (int w = 0; w < WAYS; w++) begin
+      table_related &= u_release.way_valid[w] == u_design.way_valid[w];
+    end
+    table_related &= u_release.scrub_pointer == u_design.scrub_pointer;
+    table_related &= u_release.scrub_turn == u_design.scrub_turn;
+    table_related &= u_release.hint_valid == u_design.hint_valid;
+    table_related &= u_release.hint_set == u_design.hint_set;
+    table_related &= u_release.d1_cpl == u_design.d1_cpl;
+    table_related &= u_release.d1_cand == u_design.d1_cand;
+    table_related &= u_release.d1_dchk == u_design.d1_dchk;
+    table_related &= u_release.d1_uchk == u_design.d1_uchk;
+    table_related &= u_release.d1_scrub == u_design.d1_scrub;
+    table_related &= u_release.d1_page == u_design.d1_page;
+    table_related &= u_release.d1_channel == u_design.d1_channel;
+    table_related &= u_release.d1_priority == u_design.d1_priority;
+    table_related &= u_release.d1_index == u_design.d1_index;
+    table_related &= u_release.d2_cpl == u_design.d2_cpl;
+    table_related &= u_release.d2_cand == u_design.d2_cand;
+    table_related &= u_release.d2_dchk == u_design.d2_dchk;
+    table_related &= u_release.d2_uchk == u_design.d2_uchk;
+    table_related &= u_release.d2_scrub == u_design.d2_scrub;
+    table_related &= u_release.d2_page == u_design.d2_page;
+    table_related &= u_release.d2_channel == u_design.d2_channel;
+    table_related &= u_release.d2_priority == u_design.d2_priority;
+    table_related &= u_release.d2_index == u_design.d2_index;
+    table_related &= u_release.d2_read_match == u_design.d2_read_match;
+    table_related &= u_release.d2_read_old == u_design.d2_read_old;
+    table_related &= u_release.d2_read_kind == u_design.d2_read_kind;
+    table_related &= u_release.d2_read_pair == u_design.d2_read_pair;
+    table_related &= u_release.d2_alloc_match == u_design.d2_alloc_match;
+    table_related &= u_release.d2_alloc_set == u_design.d2_alloc_set;
+    table_related &= u_release.d2_demand_match == u_design.d2_demand_match;
+    table_related &= u_release.d2_demand_set == u_design.d2_demand_set;
+    table_related &= u_release.d2_record_match == u_design.d2_record_match;
+    table_related &= u_release.d2_incoming_match == u_design.d2_incoming_match;
+    table_related &= u_release.d2_written == u_design.d2_written;
+    table_related &= u_release.d2_written_match == u_design.d2_written_match;
+    table_related &= u_release.d2_pushed == u_design.d2_pushed;
+    table_related &= u_release.d2_pushed_index == u_design.d2_pushed_index;
+    table_related &= u_release.d3_valid == u_design.d3_valid;
+    table_related &= u_release.d3_way == u_design.d3_way;
+    table_related &= u_release.d3_page == u_design.d3_page;
+    table_related &= u_release.d4_valid == u_design.d4_valid;
+    table_related &= u_release.d4_way == u_design.d4_way;
+    table_related &= u_release.d4_page == u_design.d4_page;
+    table_related &= u_release.m1_valid == u_design.m1_valid;
+    table_related &= u_release.m1_way == u_design.m1_way;
+    table_related &= u_release.m1_page == u_design.m1_page;
+    table_related &= u_release.m1_young == u_design.m1_young;
+    table_related &= u_release.m2_valid == u_design.m2_valid;
+    table_related &= u_release.m2_way == u_design.m2_way;
+    table_related &= u_release.m2_page == u_design.m2_page;
+    table_related &= u_release.m3_valid == u_design.m3_valid;
+    table_related &= u_release.m3_way == u_design.m3_way;
+    table_related &= u_release.m3_page == u_design.m3_page;
+  end
+
+  // relate the registers that the design adds or splits
+  // The registered D2 row equals the release's row read from the valid flops, the one-hot ways
+  // follow their encoded copies, and the split fill-latency subtract holds the low half of the
+  // release's difference and the high halves of its operands.
+  logic added_related;
+
+  always_comb begin
+    added_related = u_design.d2_row == u_release.d2_row;
+    added_related &= u_design.d3_onehot == (u_design.d3_valid ? 4'(1 << u_design.d3_way) : 4'b0);
+    added_related &= u_design.m1_onehot == (u_design.m1_valid ? 4'(1 << u_design.m1_way) : 4'b0);
+    added_related &= u_design.d2_now == u_release.d2_now[TIMEOUT_W-1:12];
+    for (int w = 0; w < WAYS; w++) begin
+      added_related &= u_design.d2_read_stamp_high[w] == u_release.d2_read_stamp[w][TIMEOUT_W-1:12];
+      added_related &= {u_design.d2_read_borrow[w], u_design.d2_read_age_low[w]}
+                       == {1'b0, u_release.d2_now[11:0]} - {1'b0, u_release.d2_read_stamp[w][11:0]};
+    end
+  end
+
+  // relate the demand-record queues
+  // Beyond the shared registers, the induction needs the head's one-hot copy, and a head that
+  // is not valid only on an empty queue, where it sits on the tail.
+  logic queue_related;
+
+  always_comb begin
+    queue_related = u_release.u_demand_queue.head_pointer == u_design.u_demand_queue.head_pointer;
+    queue_related &= u_release.u_demand_queue.window_pointer == u_design.u_demand_queue.window_pointer;
+    queue_related &= u_release.u_demand_queue.tail_pointer == u_design.u_demand_queue.tail_pointer;
+    queue_related &= u_release.u_demand_queue.head_onehot == u_design.u_demand_queue.head_onehot;
+    queue_related &= u_release.u_demand_queue.entry_valid == u_design.u_demand_queue.entry_valid;
+    queue_related &= u_release.u_demand_queue.entry_checking == u_design.u_demand_queue.entry_checking;
+    queue_related &= u_release.u_demand_queue.entry_checked == u_design.u_demand_queue.entry_checked;
+    for (int i = 0; i < 8; i++) begin
+      queue_related &= u_release.u_demand_queue.entry_page[i] == u_design.u_demand_queue.entry_page[i];
+      queue_related &= u_release.u_demand_queue.entry_age[i] == u_design.u_demand_queue.entry_age[i];
+    end
+    queue_related &= u_release.u_demand_queue.head_onehot == 8'(1 << u_release.u_demand_queue.head_pointer[2:0]);
+    queue_related &= u_release.u_demand_queue.head_valid || u_release.u_demand_queue.entry_valid == 8'b0;
+    queue_related &= u_release.u_demand_queue.head_valid
+                     || u_release.u_demand_queue.head_pointer == u_release.u_demand_queue.tail_pointer;
+  end
+
+  // relate each record's row to the valid flops of its set
+  // The rows are compared for every set, and once more for a free set (probe_set) alone, which
+  // is the form that the rows task asserts. A free set proves every set at once, and it needs
+  // only the relation of every set in the cycle before.
+  logic rows_related;
+  logic probe_rows_related;
+
+  always_comb begin
+    rows_related = 1'b1;
+    probe_rows_related = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      logic [SET_W-1:0] set;
+      set = u_design.u_demand_queue.entry_page[i][SET_W-1:0];
+      for (int s = 0; s < SETS; s++) begin
+        rows_related &= set != SET_W'(s) || u_design.u_demand_queue.entry_row[i] == {u_design.way_valid[3][s],
+          u_design.way_valid[2][s], u_design.way_valid[1][s], u_design.way_valid[0][s]};
+      end
+      probe_rows_related &= set != probe_set || u_design.u_demand_queue.entry_row[i] == {u_design.way_valid[3][probe_set],
+        u_design.way_valid[2][probe_set], u_design.way_valid[1][probe_set], u_design.way_valid[0][probe_set]};
+    end
+  end
+
+  // relate the marks
+  logic marks_related;
+
+  always_comb begin
+    marks_related = u_release.u_marks.current == u_design.u_marks.current;
+    marks_related &= u_release.u_marks.previous == u_design.u_marks.previous;
+    marks_related &= u_release.u_marks.entry_valid == u_design.u_marks.entry_valid;
+    marks_related &= u_release.u_marks.needs_check == u_design.u_marks.needs_check;
+    for (int i = 0; i < 2; i++) begin
+      marks_related &= u_release.u_marks.entry_age[i] == u_design.u_marks.entry_age[i];
+      marks_related &= u_release.u_marks.entry_page[i] == u_design.u_marks.entry_page[i];
+    end
+  end
+
+  // relate the timers, whose design counters hold one more than the release counts
+  logic timers_related;
+
+  always_comb begin
+    timers_related = u_release.u_timers.now == u_design.u_timers.now;
+    timers_related &= u_release.u_timers.epoch == u_design.u_timers.epoch;
+    timers_related &= u_release.u_timers.holdoff_count == u_design.u_timers.holdoff_count;
+    timers_related &= u_design.u_timers.epoch_next == {1'b0, u_release.u_timers.epoch_count} + 1'b1;
+    timers_related &= u_design.u_timers.mark_next == {1'b0, u_release.u_timers.mark_count} + 1'b1;
+  end
+
+  // relate the issue queues
+  // The design keeps the demand page's compare where the release kept the page itself.
+  logic issue_related;
+
+  always_comb begin
+    issue_related = u_release.u_issue.entry_valid == u_design.u_issue.entry_valid;
+    issue_related &= u_release.u_issue.head_pointer == u_design.u_issue.head_pointer;
+    issue_related &= u_release.u_issue.tail_pointer == u_design.u_issue.tail_pointer;
+    issue_related &= u_release.u_issue.remove_held == u_design.u_issue.remove_held;
+    issue_related &= u_release.u_issue.probe_entry == u_design.u_issue.probe_entry;
+    issue_related &= u_release.u_issue.probe_port == u_design.u_issue.probe_port;
+    issue_related &= u_release.u_issue.probe_left == u_design.u_issue.probe_left;
+    issue_related &= u_release.u_issue.left_valid == u_design.u_issue.left_valid;
+    issue_related &= u_release.u_issue.stall == u_design.u_issue.stall;
+    for (int i = 0; i < 3; i++) begin
+      issue_related &= u_release.u_issue.left_page[i] == u_design.u_issue.left_page[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      issue_related &= u_release.u_issue.entry_page[i] == u_design.u_issue.entry_page[i];
+      issue_related &= u_release.u_issue.entry_priority[i] == u_design.u_issue.entry_priority[i];
+      issue_related &= !u_release.u_issue.remove_held
+                       || u_design.u_issue.remove_match[i]
+                          == (u_release.u_issue.entry_page[i] == u_release.u_issue.remove_page_held);
+    end
+  end
+
+  // prove one group of relations from all of them in the previous cycle
+  // The proof is split by group, because the row relation is too slow for the solver in one
+  // induction with the rest. Each task assumes every relation one cycle back and asserts its
+  // own group now. A first failure of any relation would be a failure of its own task, so the
+  // tasks together prove every relation in every cycle after the reset. A task also assumes,
+  // in the same cycle, the groups listed before its own below, which is sound because that
+  // order has no cycle.
+  logic [7:0] related_before = 8'hff;
+
+  always_ff @(posedge clk) begin
+    related_before <= {ports_equal, table_related, added_related, queue_related, rows_related,
+                       marks_related, timers_related, issue_related} | {8{!reset_seen}};
+  end
+
+`ifdef BOUNDED
+  always_comb begin
+    if (reset_seen) begin
+      assert (ports_equal);
+    end
+  end
+`else
+  always_comb begin
+    assume (&related_before);
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+`ifdef TIMERS
+      assert (timers_related);
+`endif
+`ifdef ISSUE
+      assume (timers_related);
+      assert (issue_related);
+`endif
+`ifdef ADDED
+      assume (timers_related && issue_related);
+      assert (added_related);
+`endif
+`ifdef QUEUE
+      assume (timers_related && issue_related && added_related);
+      assert (queue_related);
+`endif
+`ifdef MARKS
+      assume (timers_related && issue_related && added_related && queue_related);
+      assert (marks_related);
+`endif
+`ifdef ROWS
+      assume (timers_related && issue_related && added_related && queue_related && marks_related);
+      assert (probe_rows_related);
+`endif
+`ifdef TABLE
+      assume (timers_related && issue_related && added_related && queue_related && marks_related
+              && rows_related);
+      assert (table_related);
+`endif
+`ifdef PORTS
+      assume (timers_related && issue_related && added_related && queue_related && marks_related
+              && rows_related && table_related);
+      assert (ports_equal);
+`endif
+    end
+  end
+`endif
 
 endmodule
