@@ -63,6 +63,9 @@ module pfe_dedupe_table
 
   // an entry is old once nine epoch steps have passed, that is eight whole epochs
   localparam logic [EPOCH_W-1:0] OLD_EPOCHS = 4'd9;
+  localparam logic [STAMP_W-1:0] LATENCY_LIMIT = STAMP_W'((1 << LATENCY_W) - 1);
+  // the fill latency is subtracted in two halves, the low one in D1 and the high one in D2
+  localparam int AGE_SPLIT = 12;
 
   // timers and status
 
@@ -190,21 +193,26 @@ module pfe_dedupe_table
   logic              queue_push;
   logic              queue_pop;
   logic [7:0]        queue_kill;
-  logic              queue_check_issue;
+  logic [7:0]        queue_check_issue;
+  logic [7:0]        queue_check_onehot;
   logic [2:0]        queue_check_index;
   logic              queue_check_done;
   logic [2:0]        queue_check_done_index;
   logic [7:0]        queue_entry_valid;
   logic [7:0]        queue_entry_checking;
   logic [7:0]        queue_entry_young;
-  logic [7:0]        queue_entry_fresh;
   logic [PAGE_W-1:0] queue_entry_page [8];
   logic              head_valid;
   logic [2:0]        head_index;
+  logic [7:0]        head_onehot;
   logic [PAGE_W-1:0] head_page;
   logic [1:0]        head_age;
+  logic              head_checking;
+  logic              head_fresh;
   logic              unchecked_valid;
+  logic [7:0]        unchecked_onehot;
   logic [2:0]        unchecked_index;
+  logic [PAGE_W-1:0] unchecked_page;
   logic              queue_full;
   logic [2:0]        queue_tail_index;
 
@@ -246,6 +254,7 @@ module pfe_dedupe_table
   // allocation writes: decided in D2, written from D3, then D4 for the forwards
   logic              d3_valid;
   logic [1:0]        d3_way;
+  logic [WAYS-1:0]   d3_onehot;
   logic [PAGE_W-1:0] d3_page;
   logic              d4_valid;
   logic [1:0]        d4_way;
@@ -254,6 +263,7 @@ module pfe_dedupe_table
   // demand writes: picked, then written from M2, then M3 for the forwards
   logic              m1_valid;
   logic [1:0]        m1_way;
+  logic [WAYS-1:0]   m1_onehot;
   logic [PAGE_W-1:0] m1_page;
   logic              m1_young;
   logic              m2_valid;
@@ -289,7 +299,6 @@ module pfe_dedupe_table
   logic [PAGE_W-1:0] d0_page;
 
   assign dem_in = dem_valid && active;
-  assign head_row = row_of(head_page[SET_W-1:0]);
   assign head_blocked = &head_row;
   assign scrub_row = row_of(scrub_pointer);
 
@@ -302,10 +311,11 @@ module pfe_dedupe_table
 
   // give idle slots to demand-record checks first, a blocked record ahead of a new one,
   // then alternate the mark checks and revisits with the scrub walk
-  assign want_block_check = head_valid && head_blocked && !queue_entry_checking[head_index];
+  assign want_block_check = head_valid && head_blocked && !head_checking;
   assign want_dchk = want_block_check || unchecked_valid;
   assign take_dchk = idle && want_dchk;
   assign queue_check_index = want_block_check ? head_index : unchecked_index;
+  assign queue_check_onehot = want_block_check ? head_onehot : unchecked_onehot;
   assign take_uchk = idle && !want_dchk && !scrub_turn && list_check_valid;
   assign take_hint = idle && !want_dchk && !scrub_turn && !list_check_valid && hint_valid;
   assign take_walk = idle && !want_dchk && !take_uchk && !take_hint && |scrub_row;
@@ -319,7 +329,7 @@ module pfe_dedupe_table
     end else if (take_cand) begin
       d0_page = cand_page;
     end else if (take_dchk) begin
-      d0_page = queue_entry_page[queue_check_index];
+      d0_page = want_block_check ? head_page : unchecked_page;
     end else if (take_uchk) begin
       d0_page = list_check_page;
     end else if (take_hint) begin
@@ -329,7 +339,7 @@ module pfe_dedupe_table
 
   assign ram_ren = {WAYS{read_any}};
   assign ram_raddr = d0_page[SET_W-1:0];
-  assign queue_check_issue = take_dchk;
+  assign queue_check_issue = take_dchk ? queue_check_onehot : 8'b0;
   assign list_check_issue = take_uchk;
 
   // walk the scrub over every set, skipping empty ones without a read
@@ -462,23 +472,25 @@ module pfe_dedupe_table
     end
   end
 
-  logic [WAYS-1:0]      d2_read_match;
-  logic [WAYS-1:0]      d2_read_old;
-  logic [WAYS-1:0]      d2_read_kind;
-  logic [5:0]           d2_read_pair;
-  logic [STAMP_W-1:0]   d2_read_stamp [WAYS];
-  logic [STAMP_W-1:0]   d2_now;
-  logic [LATENCY_W-1:0] d2_read_latency [WAYS];
-  logic                 d2_alloc_match;
-  logic                 d2_alloc_set;
-  logic                 d2_demand_match;
-  logic                 d2_demand_set;
-  logic [7:0]           d2_record_match;
-  logic                 d2_incoming_match;
-  logic [WAYS-1:0]      d2_written;
-  logic [WAYS-1:0]      d2_written_match;
-  logic                 d2_pushed;
-  logic [2:0]           d2_pushed_index;
+  logic [WAYS-1:0]              d2_read_match;
+  logic [WAYS-1:0]              d2_read_old;
+  logic [WAYS-1:0]              d2_read_kind;
+  logic [5:0]                   d2_read_pair;
+  logic [AGE_SPLIT-1:0]         d2_read_age_low [WAYS];
+  logic [WAYS-1:0]              d2_read_borrow;
+  logic [STAMP_W-AGE_SPLIT-1:0] d2_read_stamp_high [WAYS];
+  logic [STAMP_W-1:AGE_SPLIT]   d2_now;
+  logic [LATENCY_W-1:0]         d2_read_latency [WAYS];
+  logic                         d2_alloc_match;
+  logic                         d2_alloc_set;
+  logic                         d2_demand_match;
+  logic                         d2_demand_set;
+  logic [7:0]                   d2_record_match;
+  logic                         d2_incoming_match;
+  logic [WAYS-1:0]              d2_written;
+  logic [WAYS-1:0]              d2_written_match;
+  logic                         d2_pushed;
+  logic [2:0]                   d2_pushed_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -495,8 +507,10 @@ module pfe_dedupe_table
       d2_read_old <= '0;
       d2_read_kind <= '0;
       d2_read_pair <= '0;
+      d2_read_borrow <= '0;
       for (int w = 0; w < WAYS; w++) begin
-        d2_read_stamp[w] <= '0;
+        d2_read_age_low[w] <= '0;
+        d2_read_stamp_high[w] <= '0;
       end
       d2_now <= '0;
       d2_alloc_match <= 1'b0;
@@ -523,10 +537,13 @@ module pfe_dedupe_table
       d2_read_old <= read_old;
       d2_read_kind <= read_kind;
       d2_read_pair <= read_pair;
+      // the low half of each way's fill latency, against the time that D2 will see
       for (int w = 0; w < WAYS; w++) begin
-        d2_read_stamp[w] <= ram_rdata[w][STAMP_LSB +: STAMP_W];
+        {d2_read_borrow[w], d2_read_age_low[w]} <= {1'b0, now[AGE_SPLIT-1:0]}
+                                                   - {1'b0, ram_rdata[w][STAMP_LSB +: AGE_SPLIT]};
+        d2_read_stamp_high[w] <= ram_rdata[w][STAMP_LSB + AGE_SPLIT +: STAMP_W - AGE_SPLIT];
       end
-      d2_now <= now;
+      d2_now <= now[STAMP_W-1:AGE_SPLIT];
       d2_alloc_match <= alloc_match[0];
       d2_alloc_set <= alloc_set[0];
       d2_demand_match <= demand_match[0];
@@ -569,18 +586,16 @@ module pfe_dedupe_table
   logic            completion_matched;
   logic [1:0]      list_same;
 
-  assign d2_row = row_of(d2_page[SET_W-1:0]);
-
   // take each way's match from the newest write to its row in the window, else from the read
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       overridden[w] = d2_written[w];
       effective_match[w] = d2_written[w] ? d2_written_match[w] : d2_read_match[w];
-      if (d3_valid && d3_way == 2'(w) && d2_alloc_set) begin
+      if (d3_onehot[w] && d2_alloc_set) begin
         overridden[w] = 1'b1;
         effective_match[w] = d2_alloc_match;
       end
-      if (m1_valid && m1_way == 2'(w) && d2_demand_set) begin
+      if (m1_onehot[w] && d2_demand_set) begin
         overridden[w] = 1'b1;
         effective_match[w] = d2_demand_match;
       end
@@ -594,7 +609,7 @@ module pfe_dedupe_table
   // allocate a candidate, keeping the last free way for demand records
   // The way picked for a demand record in the previous cycle is written in the next one, so
   // the allocation avoids that macro's write port.
-  assign alloc_candidates = ~d2_row & ~(m1_valid ? 4'(1 << m1_way) : 4'b0);
+  assign alloc_candidates = ~d2_row & ~m1_onehot;
   assign alloc_onehot = lowest(alloc_candidates);
   assign alloc_room = at_least_two(~d2_row);
   assign cand_alloc = d2_cand && !hit_any && !record_hit && !d2_marked && alloc_room;
@@ -660,76 +675,117 @@ module pfe_dedupe_table
   logic            same_set;
   logic [WAYS-1:0] pick_exclude;
   logic [WAYS-1:0] pick_onehot;
+  logic            pick_ready;
   logic            pick;
   logic            give_up;
   logic            overflow;
   logic            push_room;
+  logic [7:0]      repeat_base;
   logic [7:0]      incoming_repeat;
   logic            repeat_in;
+  logic            push_request;
   logic [7:0]      queue_merge;
+  logic [WAYS-1:0] row_fill;
+  logic [WAYS-1:0] head_fill;
+  logic [WAYS-1:0] push_row;
 
   assign queue_kill = completion_kill | check_kill;
-  assign head_killed = queue_kill[head_index];
+  assign head_killed = |(queue_kill & head_onehot);
 
   // choose a free way, avoiding the way that D2 may take in the same set
   assign same_set = d2_cand && d2_page[SET_W-1:0] == head_page[SET_W-1:0];
   assign pick_exclude = (same_set && alloc_room) ? alloc_onehot : 4'b0;
   assign pick_onehot = highest(~head_row & ~pick_exclude);
-  assign pick = active && head_valid && !head_killed && !queue_entry_checking[head_index]
-                && !(take_dchk && queue_check_index == head_index) && |pick_onehot;
+  assign pick_ready = active && head_valid && !head_checking
+                      && !(take_dchk && |(queue_check_onehot & head_onehot)) && |pick_onehot;
+  assign pick = pick_ready && !head_killed;
 
   // merge an arriving record into a waiting record of its page
   // The waiting record then counts as arriving now, so a completion already in the pipeline
   // keeps it. A record that a completion removes in this cycle, the head and a record under a
   // check do not take the merge, because a completion or a check result already on its way
-  // could remove them without seeing the newer miss.
+  // could remove them without seeing the newer miss. A check issued now goes to the head,
+  // which never merges, or to the oldest unchecked record, so the merge decision is formed
+  // both ways ahead of the late choice.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      incoming_repeat[i] = queue_entry_valid[i] && queue_entry_page[i] == dem_page && !completion_kill[i]
-                           && !queue_entry_checking[i] && !(take_dchk && queue_check_index == 3'(i))
-                           && head_index != 3'(i);
+      repeat_base[i] = queue_entry_valid[i] && queue_entry_page[i] == dem_page && !completion_kill[i]
+                       && !queue_entry_checking[i] && !head_onehot[i];
     end
   end
 
-  assign repeat_in = dem_in && |incoming_repeat;
+  assign incoming_repeat = repeat_base & ~queue_check_issue;
+  assign repeat_in = dem_in && ((take_dchk && !want_block_check) ? |(repeat_base & ~unchecked_onehot)
+                                                                 : |repeat_base);
   assign queue_merge = repeat_in ? incoming_repeat : 8'b0;
 
   // make room for an arriving record
   // A blocked record gives up when the queue is full, so the intake never waits for the table.
-  assign give_up = dem_in && !repeat_in && queue_full && head_valid && head_blocked && !head_killed && !dchk_absent;
-  assign queue_pop = pick || dchk_absent || give_up || head_killed;
-  assign push_room = !queue_full || queue_pop || !head_valid;
-  assign queue_push = dem_in && !repeat_in && push_room;
-  assign overflow = dem_in && !repeat_in && !push_room;
+  // An arriving record finds room unless the queue is full and its head stays, and a full
+  // queue's head leaves when it is picked, removed or blocked (it then gives up), so the room
+  // is known without waiting for the pop. The pop and the room are written with the terms
+  // that a removal of the head makes redundant left out.
+  assign push_request = dem_in && !repeat_in;
+  assign give_up = push_request && queue_full && head_valid && head_blocked && !head_killed && !dchk_absent;
+  assign queue_pop = head_killed || dchk_absent || pick_ready || (push_request && queue_full && head_valid && head_blocked);
+  assign push_room = !queue_full || !head_valid || head_blocked || head_killed || dchk_absent || pick_ready;
+  assign queue_push = push_request && push_room;
+  assign overflow = push_request && !push_room;
 
   assign queue_check_done = d2_dchk;
   assign queue_check_done_index = d2_index;
 
   assign mark_valid = dchk_absent || give_up || overflow;
 
+  // follow the valid flops of the queued records' sets: the writes of this cycle, and the row
+  // of an arriving record as the flops will hold it in the next cycle
+  assign row_fill = cand_alloc ? alloc_onehot : 4'b0;
+  assign head_fill = pick ? pick_onehot : 4'b0;
+
+  always_comb begin
+    logic [WAYS-1:0] row;
+    logic            at_d2_set;
+    logic            at_head_set;
+    row = row_of(dem_page[SET_W-1:0]);
+    at_d2_set = dem_page[SET_W-1:0] == d2_page[SET_W-1:0];
+    at_head_set = dem_page[SET_W-1:0] == head_page[SET_W-1:0];
+    push_row = (row & ~(at_d2_set ? clear_ways : 4'b0)) | (at_d2_set ? row_fill : 4'b0)
+               | (at_head_set ? head_fill : 4'b0);
+  end
+
   pfe_dedupe_demand_queue u_demand_queue (
     .clk(clk),
     .rst(rst),
     .push(queue_push),
+    .push_request(push_request),
     .push_page(dem_page),
+    .push_row(push_row),
     .merge(queue_merge),
     .pop(queue_pop),
     .kill(queue_kill),
     .check_issue(queue_check_issue),
-    .check_issue_index(queue_check_index),
     .check_done(queue_check_done),
     .check_done_index(queue_check_done_index),
+    .row_set(d2_page[SET_W-1:0]),
+    .row_clear(clear_ways),
+    .row_fill(row_fill),
+    .head_fill(head_fill),
     .entry_valid(queue_entry_valid),
     .entry_checking(queue_entry_checking),
     .entry_young(queue_entry_young),
-    .entry_fresh(queue_entry_fresh),
     .entry_page(queue_entry_page),
     .head_valid(head_valid),
     .head_index(head_index),
+    .head_onehot(head_onehot),
     .head_page(head_page),
     .head_age(head_age),
+    .head_row(head_row),
+    .head_checking(head_checking),
+    .head_fresh(head_fresh),
     .unchecked_valid(unchecked_valid),
+    .unchecked_onehot(unchecked_onehot),
     .unchecked_index(unchecked_index),
+    .unchecked_page(unchecked_page),
     .full(queue_full),
     .tail_index(queue_tail_index)
   );
@@ -738,7 +794,7 @@ module pfe_dedupe_table
     .clk(clk),
     .rst(rst),
     .swap(mark_swap),
-    .mark_valid(mark_valid),
+    .mark_head(dchk_absent || give_up),
     .mark_demand(overflow),
     .demand_page(dem_page),
     .head_page(head_page),
@@ -773,6 +829,24 @@ module pfe_dedupe_table
     end
   end
 
+  // take the valid bits of the next D2 set a cycle ahead
+  // D2 uses the row of its set as the valid flops hold it in its own cycle. The row is read
+  // here for the lookup in D1 and brought up to date with the writes of this cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_row <= '0;
+    end else begin
+      logic [WAYS-1:0] row;
+      logic            at_d2_set;
+      logic            at_head_set;
+      row = row_of(d1_page[SET_W-1:0]);
+      at_d2_set = d1_page[SET_W-1:0] == d2_page[SET_W-1:0];
+      at_head_set = d1_page[SET_W-1:0] == head_page[SET_W-1:0];
+      d2_row <= (row & ~(at_d2_set ? clear_ways : 4'b0)) | (at_d2_set ? row_fill : 4'b0)
+                | (at_head_set ? head_fill : 4'b0);
+    end
+  end
+
   // valid flops: set on allocation and pick, cleared by D2
 
   always_ff @(posedge clk) begin
@@ -801,12 +875,14 @@ module pfe_dedupe_table
     if (rst) begin
       d3_valid <= 1'b0;
       d3_way <= '0;
+      d3_onehot <= '0;
       d3_page <= '0;
       d4_valid <= 1'b0;
       d4_way <= '0;
       d4_page <= '0;
       m1_valid <= 1'b0;
       m1_way <= '0;
+      m1_onehot <= '0;
       m1_page <= '0;
       m1_young <= 1'b0;
       m2_valid <= 1'b0;
@@ -818,14 +894,16 @@ module pfe_dedupe_table
     end else begin
       d3_valid <= cand_alloc;
       d3_way <= encode(alloc_onehot);
+      d3_onehot <= row_fill;
       d3_page <= d2_page;
       d4_valid <= d3_valid;
       d4_way <= d3_way;
       d4_page <= d3_page;
       m1_valid <= pick;
       m1_way <= encode(pick_onehot);
+      m1_onehot <= head_fill;
       m1_page <= head_page;
-      m1_young <= queue_entry_fresh[head_index];
+      m1_young <= head_fresh;
       m2_valid <= m1_valid;
       m2_way <= m1_way;
       m2_page <= m1_page;
@@ -891,14 +969,24 @@ module pfe_dedupe_table
 
   // latency samples and events
 
-  // Take each way's fill latency in D2 from the registered stamp, because the subtract and
-  // clamp behind the macro's read data did not fit in D1. The clamp tests the high bits of
-  // the difference, because a compare with the limit would be a second carry chain.
+  // Take each way's fill latency (d2_now - stamp, modulo 2^24) in two halves, because the
+  // whole subtract and clamp fit neither behind the macro's read data in D1 nor in D2. D1
+  // subtracts the low bits, and D2 the middle bits with D1's borrow. The age is clamped when
+  // its top bits are not all zero: they are the time's top bits less the stamp's, less the
+  // borrow of the bits below, so the clamp compares the top difference with that borrow
+  // instead of waiting for a subtract behind it.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      logic [STAMP_W-1:0] age;
-      age = d2_now - d2_read_stamp[w];
-      d2_read_latency[w] = age[LATENCY_W-1:0] | {LATENCY_W{|age[STAMP_W-1:LATENCY_W]}};
+      logic [LATENCY_W-AGE_SPLIT-1:0] age_middle;
+      logic                           borrow;
+      logic [STAMP_W-LATENCY_W-1:0]   age_high;
+      logic                           clamp;
+      {borrow, age_middle} = {1'b0, d2_now[LATENCY_W-1:AGE_SPLIT]}
+                             - {1'b0, d2_read_stamp_high[w][LATENCY_W-AGE_SPLIT-1:0]}
+                             - (LATENCY_W-AGE_SPLIT+1)'(d2_read_borrow[w]);
+      age_high = d2_now[STAMP_W-1:LATENCY_W] - d2_read_stamp_high[w][STAMP_W-AGE_SPLIT-1:LATENCY_W-AGE_SPLIT];
+      clamp = borrow ? age_high != (STAMP_W-LATENCY_W)'(1) : age_high != '0;
+      d2_read_latency[w] = clamp ? LATENCY_LIMIT[LATENCY_W-1:0] : {age_middle, d2_read_age_low[w]};
     end
   end
 

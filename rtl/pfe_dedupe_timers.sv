@@ -13,10 +13,9 @@ module pfe_dedupe_timers
   output logic                 holdoff
 );
 
-  logic [TIMEOUT_W-1:0] epoch_length;
-  logic [TIMEOUT_W-1:0] epoch_count;
+  logic [TIMEOUT_W:0]   epoch_next;
   logic                 epoch_end;
-  logic [TIMEOUT_W:0]   mark_number;
+  logic [TIMEOUT_W:0]   mark_next;
   logic                 mark_end;
   logic [TIMEOUT_W-1:0] holdoff_count;
 
@@ -31,37 +30,36 @@ module pfe_dedupe_timers
 
   // step the age epoch every eighth of the timeout, rounded up
   // Stalled cycles (taken one cycle late from a register) do not count, so an entry's age
-  // never runs while its request is held back by pf_ready.
-  assign epoch_length = TIMEOUT_W'(({1'b0, fill_timeout} + 25'd7) >> 3);
-  assign epoch_end = {1'b0, epoch_count} + 25'd1 >= {1'b0, epoch_length};
+  // never runs while its request is held back by pf_ready. Each counter here holds its count
+  // plus one, so that the compare with the live timeout needs no adder: the epoch ends at a
+  // count c with c + 1 >= ceil(timeout / 8), that is with 8 x (c + 1) >= timeout.
+  assign epoch_end = {epoch_next, 3'b0} >= {4'b0, fill_timeout};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_count <= '0;
+      epoch_next <= 25'd1;
       epoch <= '0;
     end else if (!stall) begin
       if (epoch_end) begin
-        epoch_count <= '0;
+        epoch_next <= 25'd1;
         epoch <= epoch + 1'b1;
       end else begin
-        epoch_count <= epoch_count + 1'b1;
+        epoch_next <= epoch_next + 1'b1;
       end
     end
   end
 
   // swap the mark arrays once every timeout
-  // The counter holds the number of the current cycle in the timeout, one more than a
-  // count from zero, so that the compare has no increment in front of it.
-  assign mark_end = mark_number >= {1'b0, fill_timeout};
+  assign mark_end = mark_next >= {1'b0, fill_timeout};
   assign mark_swap = mark_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark_number <= (TIMEOUT_W + 1)'(1);
+      mark_next <= 25'd1;
     end else if (mark_end) begin
-      mark_number <= (TIMEOUT_W + 1)'(1);
+      mark_next <= 25'd1;
     end else begin
-      mark_number <= mark_number + 1'b1;
+      mark_next <= mark_next + 1'b1;
     end
   end
 
