@@ -157,4 +157,52 @@ for the grade. The port paths at G1's placement, with ideal clocks, keep at leas
 (``pf_ready``); with the tree built on G0 they kept 61.9 ps for ``pf_ready`` and 184.9 ps for
 ``pf_*``, whose launching register sat 21 ps after the mean clock arrival.
 
+Function checks
+---------------
+
+``signoff run signoff/buea_pfe.toml --only lock,design,bench,coverage,mutants`` on G1's RTL
+passed lock, design, bench (15 of 15) and coverage, and the bench passed at 1.052 ns too. The
+mutants were drawn again in every changed module and missed the first bar by one::
+
+  FAIL  mutants      1 of 2 items passed, 668 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The control-logic draw caught 20 of 20. The survivors of the first draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - why no run catches it
+   * - 6
+     - ``way_age[0]`` of stream way 7 inverted
+     - Only victim choice reads the age class, and only in a set whose eight ways are all
+       valid. No run of the testbench fills a set.
+   * - 26
+     - ``middle_prior`` of stream way 3 stuck at 0
+     - The same: it changes the short age class in some time windows.
+   * - 27
+     - bit 2 of the issue queue's count inverted in the window test
+     - It only delays a load in a cycle in which a removed entry heads the queue and four or
+       more entries wait. No check bounds that delay.
+   * - 9
+     - bit 2 of ``tail_set`` stuck at 0 in the demand queue
+     - Argued equivalent: the tail's set becomes the head's set only when the queue empties,
+       when the head is not valid and its set is not read. Not proved.
+   * - 3
+     - a BIST read enable of stream way 0 stuck at 1
+     - Argued equivalent, as on release 1.0's draw. Not proved.
+
+A better test for 6 and 26 was written as a check bound into ``pfe_stream_table``, which
+compares each way's age class with the idle time in every cycle. Sign-off refused it::
+
+  FAIL  design       13 of 14 items passed, 7 s
+        fail bench/inside: 1 places where the bench reaches inside the design: tb/pfe_tb_stream_checks.sv:35 bind pfe_stream_table
+
+A check at the ports alone cannot see these mutants, because no run drives a set full, and new
+stimulus would need a change to the locked testbench. The miss is listed in ``signoff/pending``,
+with which the same run ends in ``SIGNOFF PARTIAL`` with ``open: mutants``.
+
 Not checked here: the tree, routing and sign-off of G1, which the next record covers.
