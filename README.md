@@ -4,26 +4,32 @@ Buea-PFE is the stride-and-stream page prefetcher of a CXL flash-backed memory e
 every host read on the CXL.mem request path, learns sequential and strided page streams in a stream
 table of 8 ways by 128 sets, and sends page prefetches to the flash back end far enough ahead to
 cover the measured fill latency, never sending a page that is already being fetched. It is one flat
-ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 100 C), in an
+ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 100 C), with a 950 MHz speed grade planned on the same layout, in an
 L-shaped outline whose notch holds the DRAM-cache controller.
 
 ![Routed layout of release 1.0: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), routing muted](runs/layout.png)
 
-**Release 1.0** is commit `1047e8c`, and the block is **signed off** on the specification's
+**Release 1.0** is commit `1047e8c`, and it is **signed off** at 850 MHz on the specification's
 outline. `make signoff` in a fresh clone of that commit, with an empty build folder, ran every
 stage from synthesis to GDS, the hand-off views, the whole `signoff run --release`, the views'
 read-back and the own checks in one command (run REL, 172 minutes at 8 threads a stage). It
 ended in `SIGNOFF PASS` (29 checks passed; frozen, antenna, rebuilt, levels and faults not
 applicable), `READBACK PASS` and every own check passing, with both goals of the sign-off limits
-met and `signoff/pending` empty. RTL freeze is at commit `d4691d6`; the RTL has not changed
-since. The figures below come from run REL unless a row says otherwise; `runs/release-1.0.rst`
-is its record and `runs/signoff-final.txt` holds its sign-off output and worst paths. The release
-rebuilt run R3 exactly (same netlist, same GDS apart from its dates, same figures;
-`runs/outline-149.rst`). Later commits change only the bench, the documents, the proofs and
-the record scripts, none of which the flow reads. Commit `9660e9d` adds three directed checks,
-whose function checks are in `runs/mutants-seeds.rst`, and commits `16308a5` and `fc4f5eb` add
-a directed check and a proof showing that review case DR-17 cannot occur
-(`runs/dr17-check.rst`).
+met and `signoff/pending` empty. The table below gives run REL's figures for release 1.0's
+RTL (freeze `d4691d6`); `runs/release-1.0.rst` is its record and `runs/signoff-final.txt` holds
+its sign-off output and worst paths.
+
+**Release 1.1 is in progress and not signed off.** It adds a 950 MHz speed grade (`clk`
+1.052 ns) to be signed off on the same layout as the 850 MHz product, with its own
+configuration `signoff/buea_pfe_950.toml`. The flow now closes at the grade. The RTL on main
+(freeze for the grade at commit `eafbe39`) restructures the longest paths without moving any
+result to another cycle; each changed module but one is proved equal to release 1.0's
+(`make formal`), and the bench passes 15 of 15 at both periods. Placed at the grade, release
+1.0's RTL read -13.9 ps and the changed RTL +0.3 ps (runs G0 and G1, `runs/grade-950-rtl.rst`).
+No layout of the changed RTL has been through sign-off yet, so no figure in the table below
+applies to main's RTL. The mutants drawn on the changed RTL miss the first bar by one (25 of 30
+against 26), which stays open in `signoff/pending` because the locked testbench has no run that
+fills a stream-table set.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,7 +67,15 @@ scripted ECO whose closing report equals sign-off's timing in every mode at SS a
 sign-off run, the hand-off views with their read-back (`make views views-check`, each mode's SDC
 at its own corner within 0.2 ps of sign-off), the own checks, and release 1.0 from a clean clone.
 
-Open, and not failing any check:
+Open for release 1.1:
+- The 950 MHz grade is not closed: no routed layout of the changed RTL has been through sign-off.
+- Mutants of the changed RTL: 25 of 30 against the bar of 26 (control logic 20 of 20), listed in
+  `signoff/pending`. Two survivors change only the stream ways' age classes, which only victim
+  choice in a full set reads, and no run fills a set. A check bound inside the design is refused
+  by sign-off, so the bar needs new stimulus in the locked testbench (`runs/grade-950-rtl.rst`).
+- The dedupe table's fill-latency clamp is argued, not proved, equal to release 1.0's.
+
+Open in release 1.0, and not failing any check:
 - Margins are thin: setup +3.4 ps at SS, hold +6.0 ps at FF. The ten worst setup endpoints are
   in `runs/outline-149.rst`.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
@@ -86,29 +100,31 @@ Open, and not failing any check:
 - The block has no spare cells, so any functional change after release changes the base layers.
   A metal-only change would need spare cells placed and tied after global placement, in the
   next full build.
-- The flow's hold repair after the tree (`flow/hold.tcl`) still frees `test_mode` in `shift` with
-  the kit's clock gate models, so its figures differ slightly from sign-off's; the ECO, which
-  decides the final figures, times as sign-off does (`runs/flow-vs-signoff-timing.rst`).
+- Release 1.0's hold repair after the tree freed `test_mode` in `shift`. On main it keeps
+  `test_mode` held and reads the clock gates as the ECO and sign-off do.
 
 ## Using the repository
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with OpenROAD and
 Yosys (`read_slang` built in), Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3,
-SymbiYosys (`sby`) with Yices for `make formal`, and the Debian package `rumur` for `make model`.
+SymbiYosys (`sby`) with Yices and the Debian package `z3` for `make formal`, and the Debian
+package `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the read-slot proof, lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan checks |
+| `make ci` | the test command: the grade's design file check, the proofs, lock, design, bench, coverage and mutants through `signoff` (and lock, design and bench at 950 MHz), the flow through global placement, `signoff --early` of both grades on the placed database, and the floorplan and scan checks |
 | `make model` | the two Murphi models (outside CI) |
-| `make formal` | the dedupe table's read-slot proof, and a mutant whose proof must fail |
+| `make formal` | the dedupe table's read-slot proof and the timing equivalence proofs of the changed modules, with mutants whose proofs must fail |
+| `make grades` | writes `design_950.json`, the grade's design file, from `design.json` and `constraints/grade_950.sdc` |
+| `make report-classes` | setup endpoints at SS by slack bin and path class, and the port paths, on a placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make finish` | clock tree, hold repair, routing, fill, the ECO, GDS and the layout picture |
 | `make views` | the hand-off views in `build/backend/handoff/`: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode and corner, pin list, chains, BIST table |
-| `make views-check` | reads every view back and times each mode's SDC against the sign-off run |
+| `make views-check` | reads every view back and times each grade's SDC against that grade's sign-off run |
 | `make eco` | the timing ECO, from the routed database to the final one |
 | `make own-checks` | outline, pins and chains, scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
-| `make signoff` | every stage from a clean checkout, the views, `signoff --release`, the views' read-back and the own checks |
+| `make signoff` | every stage from a clean checkout, the views, `signoff --release` of both grades, the views' read-back and the own checks |
 | `make report-endpoints` | the ten worst setup endpoints at SS with unit and logic depth |
 
 Documents are in `doc/` (start at `doc/index.rst`), run records in `runs/`.
