@@ -4,8 +4,9 @@ Buea-PFE is the stride-and-stream page prefetcher of a CXL flash-backed memory e
 every host read on the CXL.mem request path, learns sequential and strided page streams in a stream
 table of 8 ways by 128 sets, and sends page prefetches to the flash back end far enough ahead to
 cover the measured fill latency, never sending a page that is already being fetched. It is one flat
-ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 100 C), with a 950 MHz speed grade planned on the same layout, in an
-L-shaped outline whose notch holds the DRAM-cache controller.
+ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 100 C), in an
+L-shaped outline whose notch holds the DRAM-cache controller. A 950 MHz speed grade is planned
+on the same layout.
 
 ![Routed layout of release 1.0: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), routing muted](runs/layout.png)
 
