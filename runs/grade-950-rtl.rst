@@ -154,8 +154,24 @@ between netlists on classes that did not change, so a small difference is not a 
 
 G1's placed timing is within 5% of 1.052 ns with everything in, so the RTL is frozen at it
 for the grade. The port paths at G1's placement, with ideal clocks, keep at least 78.1 ps
-(``pf_ready``); with the tree built on G0 they kept 61.9 ps for ``pf_ready`` and 184.9 ps for
-``pf_*``, whose launching register sat 21 ps after the mean clock arrival.
+(``pf_ready``). With the tree built on G0 (``make report-classes REPORT_CLASSES_DB=...cts.odb``,
+mean clock arrival at the registers 265.1 ps), the worst path of each port group was::
+
+  group        dir     slack  clock ps  register
+  host_rd      in     +315.6     295.2  u_intake.rd_hit$_SDFF_PP0_/D
+  host_rd_ready out    +326.0     284.1  u_intake.host_rd_ready$_SDFF_PP0_/QN
+  fb           in     +278.2     284.3  u_stream.u_feedback.fb_q_region[21]$_SDFF_PP0_/D
+  cpl          in     +224.4     298.4  u_dedupe.cpl_channel_held[1]$_SDFF_PP0_/D
+  pf           out    +184.9     286.3  u_dedupe.u_issue.pf_valid$_SDFFE_PP0P_/QN
+  pf_ready     in      +61.9     289.4  u_dedupe.u_issue.pf_priority[3]$_SDFFE_PP0P_/D
+  axi          in     +329.2     295.5  u_regs.axi_rdata[5]$_SDFFE_PP0P_/D
+  axi_clk_phase out    +338.1     289.8  u_clock.divide$_SDFF_PP0_/QN
+  bist_start   in     +224.5     286.9  u_mbist.start_sample$_SDFF_PP0_/D
+  bist         out    +248.5     288.5  u_mbist.bist_fail$_SDFFE_PP0P_/QN
+
+The ``pf_*`` budget inside the block is 427 ps from the mean arrival less the launching
+register's offset from it, here 21.2 ps, and the path used 221 ps of it. No port path is
+near its limit at the grade.
 
 Function checks
 ---------------
