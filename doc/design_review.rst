@@ -291,6 +291,11 @@ and at mode changes when one layout is signed off at two periods.
        product keeps it.
      - ``make signoff`` (planned)
 
+The RTL changes made for the grade add no pipeline stage and no forward and move no result to
+another cycle, and each changed module is proved or simulated equal to its release 1.0 version
+(Timing equivalence proofs in the models chapter), so the pipelines reviewed above and their
+Murphi model stand unchanged.
+
 The budget reasons that the product's constraints gave as shares of the 850 MHz cycle
 (``axi_clk_phase`` 45%, the BIST and scan pins half a cycle) are now stated in ps, which hold
 at both grades, and a stale note in the constraints chapter about a ``clk`` register driving the

@@ -152,8 +152,10 @@ at global placement in G1: ``head_onehot`` -97.9 (was -190.5), demand queue to m
 (-163.7), ``s4_carry_page`` (-140.5) and the mark list (-113.4). Placement varies by 20 to 45 ps
 between netlists on classes that did not change, so a small difference is not a result.
 
-G1's placed timing is within 5% of 1.052 ns with everything in, so the RTL is frozen at it
-for the grade. The port paths at G1's placement, with ideal clocks, keep at least 78.1 ps
+G1's placed timing is within 5% of 1.052 ns with everything in, so the RTL was frozen at it
+for the grade. The layout of G1 then showed that the dedupe table's remaining depth decided the
+routed result (``grade-950-layout.rst``), and the RTL freeze for the grade moved to run G2's
+commit ``a8ab3fc`` (below). The port paths at G1's placement, with ideal clocks, keep at least 78.1 ps
 (``pf_ready``). With the tree built on G0 (``make report-classes REPORT_CLASSES_DB=...cts.odb``,
 mean clock arrival at the registers 265.1 ps), the worst path of each port group was::
 
@@ -172,6 +174,46 @@ mean clock arrival at the registers 265.1 ps), the worst path of each port group
 The ``pf_*`` budget inside the block is 427 ps from the mean arrival less the launching
 register's offset from it, here 21.2 ps, and the path used 221 ps of it. No port path is
 near its limit at the grade.
+
+Second version of the dedupe changes (G2)
+-----------------------------------------
+
+G1's dedupe changes shortened the head loop but left two 128-way lookups of the valid flops in
+it: the head's row (``head_row``), on which the blocked test, the pick, the pop and the next
+head depend, and D2's row, on which the completion and check kills depend. The second version
+keeps, for each queued record, the valid bits of its set in a register, updated in every cycle
+with that cycle's clears and allocations, so the head's row is an 8-way pick of registers. D1
+looks up its set and folds in the cycle's writes, so D2's row is a register too. The next head
+is searched before the pop is known, D3 and M1 keep one-hot copies of their ways, the marks
+decode both possible sets ahead of the late choice, the fill-latency subtract is split between
+D1 and D2, and the timers count one ahead. The issue queue, intake and stream changes of G1
+stay.
+
+No formal proof of this version closed. The proof is split into one task for each group of
+registers, and the rows and table tasks did not finish in 12 minutes each. The change is checked
+by ``make equiv-dedupe``, a Verilator miter of the release and the new dedupe table with their
+queue, marks, timers and issue queue, which compares every port and macro pin in every cycle
+over 400 seeds of 250,000 cycles (100 M cycles, 95 s) under random traffic, resets and BIST
+phases, and catches a copy whose registered D2 row misses D2's own allocation at cycle 109. It
+is part of ``make formal`` and so of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - endpoints below 0 before repair
+     - worst before repair (ps)
+     - placed WNS / TNS (ps)
+   * - G2
+     - a8ab3fc
+     - 97
+     - -86.0
+     - +0.5 / 0
+
+G2's classes before repair are led by the stream table's ``s4_carry_state`` (-86.0 ps), the
+candidate page (-39.3) and the latency monitor (-34.9). No dedupe class is below 0. Synthesis
+gave 16,554.0 um2 with the macros, against 16,614.9 for G1. The bench passes 15 of 15 at both periods.
 
 Function checks
 ---------------
@@ -220,5 +262,12 @@ compares each way's age class with the idle time in every cycle. Sign-off refuse
 A check at the ports alone cannot see these mutants, because no run drives a set full, and new
 stimulus would need a change to the locked testbench. The miss is listed in ``signoff/pending``,
 with which the same run ends in ``SIGNOFF PARTIAL`` with ``open: mutants``.
+
+G2's RTL draws again in the dedupe files. The same run on it caught 24 of 30 (1 proved
+equivalent) and 19 of 20 in control logic (1 proved equivalent). The survivors of the first
+draw are 3, 26 and 27 as above, 5 (``way_age[0]`` of way 7 inverted, as 6 above), 8 (bit 3 of
+the demand set stuck at 1 in the mark list's compare for a repeated mark) and 20 (bit 11 of the
+epoch counter's reset value inverted, which shortens the first age epoch after reset). 8 and 20
+were not examined further. ``signoff/pending`` gives these figures.
 
 Not checked here: the tree, routing and sign-off of G1, which the next record covers.

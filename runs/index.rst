@@ -121,17 +121,29 @@ and taps, without the 5,617.9 um2 of macros.
      - 0
      - 0 router violations
      - 12,129.2 placed
-     - 950 MHz grade: measurement and RTL changes (``grade-950-rtl.rst``)
+     - ``grade-950-rtl.rst``, ``grade-950-layout.rst``
    * - G1
      - eafbe39
-     - 950 MHz grade, changed RTL: placement
-     - +0.3 placed
+     - 950 MHz grade, first RTL changes: placement, tree, routing; ECO stopped in its first pass
+     - +0.3 placed; -13.3 after the tree; -62.8 at global route, -33.2 after its repair;
+       -25.3 extracted after detailed routing
+     - -1,056.3 extracted
+     - +14.6 at SS after routing (FF not run)
      - 0
-     - not timed
-     - not read
-     - not run
-     - 11,988.0 placed
-     - 950 MHz grade: measurement and RTL changes (``grade-950-rtl.rst``)
+     - 0 router violations
+     - 11,988.0 placed; 12,315.5 routed (53.3%)
+     - ``grade-950-rtl.rst``, ``grade-950-layout.rst``
+   * - G2
+     - a8ab3fc
+     - 950 MHz grade, second dedupe changes: placement (4 threads), tree, routing, ECO
+     - +0.5 placed; -0.4 after the tree; -67.9 at global route, -1.5 after its repair;
+       -10.1 extracted after detailed routing
+     - -110.5 extracted
+     - +14.9 at SS after routing
+     - 0
+     - 0 router violations
+     - 12,146.3 routed (52.8%)
+     - ``grade-950-rtl.rst``, ``grade-950-layout.rst``
 
 Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
 

@@ -1,0 +1,82 @@
+950 MHz grade: clock tree and routing
+=====================================
+
+The stages after placement ran at the grade's constraints on three netlists: release 1.0's RTL
+(G0), the RTL frozen for the grade at commit ``eafbe39`` (G1), and G1 with a second version of
+the dedupe table's timing changes (G2). Each used the flow scripts of its commit, at 8 threads from the tree on. G0 and G1 were placed
+at 8 threads and G2 at 4, so a rebuild of G2's RTL by ``make`` at 8 threads places it anew.
+Setup is at SS in ``func``, hold at FF.
+
+Cause
+-----
+
+G1 removed the RTL's deepest paths at placement, but routed no better than G0. After the tree,
+the worst paths of both ran from the dedupe demand queue into the dedupe macros' read address,
+which is clocked about 60 ps before the registers' mean (the macro offset that gives the read
+data path its time), while the launching register is clocked 30 ps after it::
+
+  Startpoint: u_dedupe.u_demand_queue.head_set[2]$_SDFFE_PP0P_
+  Endpoint: u_dedupe.g_way[1].u_ram.u_macro
+                      297.3  297.3   clock network delay (propagated)
+                      179.0 1231.0   clock network delay (propagated)
+                             -33.2   slack (VIOLATED)
+
+That path, from G1's global route, passes the head's set through five buffers to 19 cells of D0
+arbitration. Once extracted, G1's worst paths were the latency monitor's 16-way read and sums
+(``lat_channel`` to ``chan_latency``, -25.3 ps) and the head's set to ``d1_page`` (-20.4 ps).
+
+The second version of the dedupe changes takes the set-valid rows that D0 and D2 look up out of
+those paths: each queued record keeps its set's valid bits in a register, updated with each
+cycle's clears and allocations, so the head's row is an 8-way pick of registers instead of a
+128-way lookup, and D2's row is registered in D1. It also splits the fill-latency subtract
+between D1 and D2.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - G0 (release RTL)
+     - G1
+     - G2
+   * - placed, before repair (endpoints below 0, worst)
+     - 3,719, -190.5 ps
+     - 1,549, -163.7 ps
+     - 97, -86.0 ps
+   * - placed, after repair
+     - -13.9 ps
+     - +0.3 ps
+     - +0.5 ps
+   * - after the tree, before repair
+     - -140.9 ps
+     - -134.8 ps
+     - -39.1 ps
+   * - after the tree and hold repair
+     - -17.7 ps
+     - -13.3 ps
+     - -0.4 ps
+   * - global route, before and after repair
+     - -65.0, -32.4 ps
+     - -62.8, -33.2 ps
+     - -67.9, -1.5 ps
+   * - detailed route, extracted
+     - -28.5 ps, TNS -154.9 ps
+     - -25.3 ps, TNS -1,056.3 ps
+     - -10.1 ps, TNS -110.5 ps
+   * - router violations after detailed route
+     - 0
+     - 0
+     - 0
+   * - cells and taps after routing
+     - not counted
+     - 12,315.5 um2 (53.3%)
+     - 12,146.3 um2 (52.8%)
+   * - SLVT cells after routing
+     - not counted
+     - 1,527 (1.8%)
+     - 504 (0.6%)
+
+G1's ECO was stopped in its first pass, once G2's global route showed that G2 would route with
+far less to repair, so no ECO figure of G1 exists.

@@ -23,14 +23,15 @@ its sign-off output and worst paths.
 **Release 1.1 is in progress and not signed off.** It adds a 950 MHz speed grade (`clk`
 1.052 ns) to be signed off on the same layout as the 850 MHz product, with its own
 configuration `signoff/buea_pfe_950.toml`. The flow now closes at the grade. The RTL on main
-(freeze for the grade at commit `eafbe39`) restructures the longest paths without moving any
-result to another cycle; each changed module but one is proved equal to release 1.0's
-(`make formal`), and the bench passes 15 of 15 at both periods. Placed at the grade, release
-1.0's RTL read -13.9 ps and the changed RTL +0.3 ps (runs G0 and G1, `runs/grade-950-rtl.rst`).
-No layout of the changed RTL has been through sign-off yet, so no figure in the table below
-applies to main's RTL. The mutants drawn on the changed RTL miss the first bar by one (25 of 30
-against 26), which stays open in `signoff/pending` because the locked testbench has no run that
-fills a stream-table set.
+(freeze for the grade at commit `a8ab3fc`) restructures the longest paths without moving any
+result to another cycle. The issue queue, intake and stream table are proved equal to release
+1.0's, and the dedupe table is compared with it by a random-simulation miter of 100 M cycles
+(`make formal`). The bench passes 15 of 15 at both periods. Placed at the grade, release 1.0's
+RTL read -13.9 ps and main's +0.5 ps; routed and extracted, before the ECO, -28.5 ps and
+-10.1 ps (runs G0 and G2, `runs/grade-950-rtl.rst`, `runs/grade-950-layout.rst`). No figure
+in the table below applies to main's RTL. The mutants drawn on main's RTL miss the first bar
+(24 of 30 against 26), which stays open in `signoff/pending` because the locked testbench has
+no run that fills a stream-table set.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,12 +70,14 @@ sign-off run, the hand-off views with their read-back (`make views views-check`,
 at its own corner within 0.2 ps of sign-off), the own checks, and release 1.0 from a clean clone.
 
 Open for release 1.1:
-- The 950 MHz grade is not closed: no routed layout of the changed RTL has been through sign-off.
-- Mutants of the changed RTL: 25 of 30 against the bar of 26 (control logic 20 of 20), listed in
+- The 950 MHz grade is not closed, and `make signoff` has not been run on main's RTL.
+- Mutants of the changed RTL: 24 of 30 against the bar of 26 (control logic 19 of 20), listed in
   `signoff/pending`. Two survivors change only the stream ways' age classes, which only victim
   choice in a full set reads, and no run fills a set. A check bound inside the design is refused
   by sign-off, so the bar needs new stimulus in the locked testbench (`runs/grade-950-rtl.rst`).
-- The dedupe table's fill-latency clamp is argued, not proved, equal to release 1.0's.
+- The dedupe table's changes are simulated, not proved, equal to release 1.0's: the split proof
+  (`make formal-dedupe`) closes six of its eight tasks, and the rows and table tasks do not
+  finish (Timing equivalence proofs in the models chapter).
 
 Open in release 1.0, and not failing any check:
 - Margins are thin: setup +3.4 ps at SS, hold +6.0 ps at FF. The ten worst setup endpoints are
