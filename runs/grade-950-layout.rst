@@ -80,3 +80,24 @@ Results
 
 G1's ECO was stopped in its first pass, once G2's global route showed that G2 would route with
 far less to repair, so no ECO figure of G1 exists.
+
+G2's ECO
+--------
+
+The scripted ECO (``flow/eco.tcl``) ran its four passes on G2's routed database. The clock pass
+split three clock nets whose sink pins were over 57 ps at TT. The setup pass resized 7 cells
+(6 of them to SLVT) and rerouted 41 nets, and the two hold passes found hold at FF above the
+5 ps margin and left the database as it was. Its closing report, one session a mode and corner
+at the grade, timed as sign-off times it::
+
+  ECO timing func SS: setup WNS +0.57 ps TNS 0.00 ps, hold WNS +17.94 ps TNS 0.00 ps
+  ECO timing shift SS: setup WNS +354.82 ps TNS 0.00 ps, hold WNS +17.89 ps TNS 0.00 ps
+  ECO timing mbist SS: setup WNS +0.57 ps TNS 0.00 ps, hold WNS +17.94 ps TNS 0.00 ps
+  ECO timing func FF: setup WNS +179.26 ps TNS 0.00 ps, hold WNS +5.22 ps TNS 0.00 ps
+  ECO timing shift FF: setup WNS +376.29 ps TNS 0.00 ps, hold WNS +5.22 ps TNS 0.00 ps
+  ECO timing mbist FF: setup WNS +179.26 ps TNS 0.00 ps, hold WNS +5.22 ps TNS 0.00 ps
+
+No slew or capacitance violation remained in any mode at SS or FF. The final database holds
+12,149.1 um2 of cells and taps, 52.8% of the core L with the macros, and 511 SLVT cells (0.6%).
+``runs/layout-g2.png`` is its picture. The setup margin at the grade is +0.57 ps, so the
+850 MHz product has 124 ps more on the same layout.
