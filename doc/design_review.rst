@@ -253,8 +253,9 @@ and at mode changes when one layout is signed off at two periods.
      - The chip's share is taken from the block's figures at 1.052 ns and stated in the
        integration notes as valid for both grades. If the share left is too small, MBIST runs
        in more groups.
-     - Sign-off ``ir`` of ``buea_pfe_950``, own MBIST IR check at 1.052 ns, integration notes
-       (planned)
+     - Sign-off ``ir`` of ``buea_pfe_950`` (run G2: 1.06% in func); own MBIST IR check at
+       1.052 ns (run G2: 2.52% on ``VDD``, which leaves the chip 3.0 mV, too little, so the
+       second fix is open); integration notes
    * - DR-19
      - ``FILL_TIMEOUT`` counts cycles. Its reset value covers 154 us at 850 MHz but 137.8 us
        at 950 MHz, so a back end whose fills take 145 us meets the document yet sees its page
@@ -275,14 +276,15 @@ and at mode changes when one layout is signed off at two periods.
      - serious
      - Survivors within the bar go in the run record, not the pending list. A better test is
        added in a new bench file that only adds checks, and the locked files stay unchanged.
-     - Sign-off ``mutants`` of both configurations (planned)
+     - Sign-off ``mutants`` of both configurations (run G2: 24 of 30 and 19 of 20 at both
+       grades, under the first bar and listed as open)
    * - DR-21
      - The plan gave ``pf_*`` 427 ps less the clock's insertion delay. Port budgets count from
        the registers' mean clock arrival, so the insertion cancels and the budget is 427 ps
        less the launching pin's offset from the mean.
      - minor
      - Sentence corrected (Timing constraints, Port budgets).
-     - Sign-off ``slack`` and ``clocks`` of ``buea_pfe_950`` (planned)
+     - Sign-off ``slack`` and ``clocks`` of ``buea_pfe_950`` (run G2: 63 of 63 and 21 of 21)
    * - DR-22
      - With the grade's misses listed, ``signoff run --release`` on it ends in FAIL and
        ``make signoff`` stops before the read-back and the own checks.

@@ -155,6 +155,12 @@ the specification's 3% (18.9 mV) per rail. Your share is therefore 3% less the b
 in the same mode, that is 2.0% in func and 0.7% (4.6 mV) in MBIST with run R3's figures. The
 macro power behind these figures rests on the abstract SRAM view and is an estimate.
 
+Both drops rise with the clock. Take your share from the 950 MHz grade's figures, which then
+hold for both grades. On the layout of run G2 at 1.052 ns, sign-off read 1.06% (7.41 mV) in
+func and the MBIST check 2.52% (15.86 mV) on ``VDD`` and 1.62% (10.19 mV) on ``VSS``, which
+leaves you 1.9% in func and 0.48% (3.0 mV) in MBIST. Release 1.1 is not cut. Running MBIST in
+more groups, which would lower the block's MBIST drop, is not done yet.
+
 Clock
 =====
 

@@ -101,3 +101,55 @@ No slew or capacitance violation remained in any mode at SS or FF. The final dat
 12,149.1 um2 of cells and taps, 52.8% of the core L with the macros, and 511 SLVT cells (0.6%).
 ``runs/layout-g2.png`` is its picture. The setup margin at the grade is +0.57 ps, so the
 850 MHz product has 124 ps more on the same layout.
+
+Sign-off of G2
+--------------
+
+``signoff run`` of both configurations on G2's final database and GDS, each with ``--record``,
+ended in ``SIGNOFF OPEN`` with 27 checks passed and only the mutant bar open, as listed in
+``signoff/pending`` (``runs/signoff-g2.txt``). Neither ran with ``--release``, which the open
+row forbids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz product
+     - 950 MHz grade
+   * - setup slack at SS (``func``, ``mbist``)
+     - +124.6 ps
+     - +0.57 ps
+   * - hold slack at FF (every mode)
+     - +5.22 ps
+     - +5.22 ps
+   * - clock-pin slew at TT
+     - 34.1 ps
+     - 34.1 ps
+   * - clock skew, port skew
+     - 49.8 ps, 14.3 ps
+     - 49.8 ps, 14.3 ps
+   * - power in ``func`` at the workload, TT
+     - 74.7 mW (macros 48.5)
+     - 83.1 mW (macros 53.9)
+   * - static IR drop in ``func``
+     - 0.95% (6.66 mV)
+     - 1.06% (7.41 mV)
+   * - DRC, LVS
+     - 0 judged markers on 90 of 450 windows, LVS pass
+     - the same
+   * - mutants
+     - 24 of 30, 19 of 20
+     - 24 of 30, 19 of 20
+
+``make own-checks`` on the same database passed every check (``OWN CHECKS PASS``): 52.8%
+utilization, 511 SLVT cells (0.6%), 12 chains of 903 to 904 flops with every flop shifted
+through, the four-state reset simulation on the RTL and the synthesized netlist, the collars,
+the MBIST cycles, and the IR drop in MBIST. That run's MBIST IR check simulated the March C-
+activity at 1.176 ns although the constraints gave 1.052 ns (2.27% on ``VDD``, 1.46% on
+``VSS``). The check now takes the period from the constraints, and on the same database at
+1.052 ns it read 2.52% (15.86 mV) on ``VDD`` and 1.62% (10.19 mV) on ``VSS``, with the 20
+macros counted at 47.12 mW together.
+
+The MBIST figure leaves the chip 0.48% (3.0 mV) of the specification's 3% on ``VDD`` at the
+grade. Review case DR-18 estimated the chip grid's own drop from the same current at about
+5 mV, so that share is too small, and its fix, MBIST in more groups, is not made yet.

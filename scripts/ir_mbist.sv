@@ -4,7 +4,6 @@
 
 module ir_mbist_tb;
 
-  localparam real PERIOD_NS = 1.176;
   localparam int RESET_CYCLES = 8;
   // The init walk takes 128 cycles after reset, so the start waits past it.
   localparam int START_CYCLE = 200;
@@ -62,9 +61,13 @@ module ir_mbist_tb;
 
   buea_pfe dut (.*);
 
+  // run at the core period that the constraints give, passed by the IR script
+  real period_ns = 1.176;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(PERIOD_NS / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -89,28 +92,28 @@ module ir_mbist_tb;
     bist_mode = 1'b1;
 
     // reset, then start March C- after the init walk
-    #(PERIOD_NS * 0.3);
+    #(period_ns * 0.3);
     repeat (RESET_CYCLES) @(posedge clk);
-    #(PERIOD_NS * 0.3);
+    #(period_ns * 0.3);
     rst_n = 1'b1;
     wait (cycle == START_CYCLE);
-    #(PERIOD_NS * 0.3);
+    #(period_ns * 0.3);
     bist_start = 1'b1;
     $display("IR MBIST started March C- in cycle %0d", cycle);
 
     // record every cell pin over the window
     // The power analysis annotates pins, not nets, so the dump goes one level into the cells.
     wait (cycle == WINDOW_START);
-    #(PERIOD_NS * 0.3);
+    #(period_ns * 0.3);
     $dumpfile(dump_file);
     $dumpvars(2, dut);
     wait (cycle == WINDOW_START + WINDOW_CYCLES);
-    #(PERIOD_NS * 0.3);
+    #(period_ns * 0.3);
     $dumpoff;
     if (bist_done !== 1'b0) begin
       $display("IR MBIST FAIL bist_done is %b inside the window", bist_done);
     end else begin
-      $display("IR MBIST window of %0d cycles from cycle %0d, group A under test", WINDOW_CYCLES, WINDOW_START);
+      $display("IR MBIST window of %0d cycles from cycle %0d at %.3f ns, group A under test", WINDOW_CYCLES, WINDOW_START, period_ns);
     end
     $finish;
   end

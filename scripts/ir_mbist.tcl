@@ -44,6 +44,17 @@ read_liberty $library_dir/$macro_master.lib
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
 
+# Take the core period from the constraints, so the activity is simulated at the grade's clock
+foreach sdc $::env(IR_SDC) {
+  read_sdc $sdc
+}
+set clocks [get_clocks -quiet clk]
+if {[llength $clocks] != 1} {
+  fail_now "the constraints define no clock clk"
+}
+set period_ns [expr {[get_property $clocks period] / 1000.0}]
+puts [format "ir_mbist: clk period %.3f ns from the constraints" $period_ns]
+
 # Simulate MBIST on the database's netlist for its activity
 # A VCD named in IR_VCD is used as it stands, and must come from this bench's scope.
 if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
@@ -73,7 +84,7 @@ if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
   }
   puts "ir_mbist: simulating March C- on the netlist"
   file delete -force $activity
-  catch {exec timeout $simulation_timeout vvp -n $build/mbist.vvp +vcd=$activity >& $build/simulation.log}
+  catch {exec timeout $simulation_timeout vvp -n $build/mbist.vvp +vcd=$activity +period_ns=$period_ns >& $build/simulation.log}
   set handle [open $build/simulation.log]
   set simulation [read $handle]
   close $handle
@@ -84,9 +95,6 @@ if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
 }
 
 # Estimate power over the MBIST window
-foreach sdc $::env(IR_SDC) {
-  read_sdc $sdc
-}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10

@@ -21,17 +21,27 @@ RTL (freeze `d4691d6`); `runs/release-1.0.rst` is its record and `runs/signoff-f
 its sign-off output and worst paths.
 
 **Release 1.1 is in progress and not signed off.** It adds a 950 MHz speed grade (`clk`
-1.052 ns) to be signed off on the same layout as the 850 MHz product, with its own
-configuration `signoff/buea_pfe_950.toml`. The flow now closes at the grade. The RTL on main
-(freeze for the grade at commit `a8ab3fc`) restructures the longest paths without moving any
-result to another cycle. The issue queue, intake and stream table are proved equal to release
-1.0's, and the dedupe table is compared with it by a random-simulation miter of 100 M cycles
-(`make formal`). The bench passes 15 of 15 at both periods. Placed at the grade, release 1.0's
-RTL read -13.9 ps and main's +0.5 ps; routed and extracted, before the ECO, -28.5 ps and
--10.1 ps (runs G0 and G2, `runs/grade-950-rtl.rst`, `runs/grade-950-layout.rst`). No figure
-in the table below applies to main's RTL. The mutants drawn on main's RTL miss the first bar
-(24 of 30 against 26), which stays open in `signoff/pending` because the locked testbench has
-no run that fills a stream-table set.
+1.052 ns), signed off on the same layout as the 850 MHz product with its own configuration
+`signoff/buea_pfe_950.toml`. The flow now closes at the grade. The RTL on main (freeze for the
+grade at commit `a8ab3fc`) restructures the longest paths without moving any result to another
+cycle. The issue queue, intake and stream table are proved equal to release 1.0's, and the
+dedupe table is compared with it by a random-simulation miter of 100 M cycles (`make formal`).
+The bench passes 15 of 15 at both periods. Run G2 took main's RTL through the whole flow (its
+placement at 4 threads, so `make` at 8 threads places it anew) and sign-off of both grades gave
+`SIGNOFF OPEN` with 27 checks passed and only the mutant bar open: 24 of 30 against 26, because
+the locked testbench has no run that fills a stream-table set (`runs/grade-950-rtl.rst`,
+`runs/grade-950-layout.rst`, `runs/signoff-g2.txt`). `make signoff` has not been run on main.
+
+| run G2, from the sign-off runs and own checks | 850 MHz product | 950 MHz grade |
+|---|---|---|
+| setup slack at SS | +124.6 ps | +0.57 ps |
+| hold slack at FF, every mode | +5.22 ps | +5.22 ps |
+| power in `func` at the workload, TT (estimate: abstract macro model) | 74.7 mW | 83.1 mW |
+| static IR drop, `func` (sign-off) and MBIST on `VDD` (own check, estimate) | 0.95%; not run at 1.176 ns | 1.06%; 2.52% |
+| cells | 85,794 after synthesis; 82,852 placed, 511 SLVT (0.6%) | the same layout |
+| utilization over the core L | 52.8% | the same layout |
+
+The table below gives release 1.0's figures (run REL), which no longer apply to main's RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,7 +80,10 @@ sign-off run, the hand-off views with their read-back (`make views views-check`,
 at its own corner within 0.2 ps of sign-off), the own checks, and release 1.0 from a clean clone.
 
 Open for release 1.1:
-- The 950 MHz grade is not closed, and `make signoff` has not been run on main's RTL.
+- `make signoff` from a clean clone has not been run on main, and release 1.1 is not cut. The
+  grade's setup margin in run G2 is +0.57 ps.
+- MBIST's IR drop at the grade leaves the chip 3.0 mV, which review case DR-18 finds too small;
+  MBIST in more groups is not done.
 - Mutants of the changed RTL: 24 of 30 against the bar of 26 (control logic 19 of 20), listed in
   `signoff/pending`. Two survivors change only the stream ways' age classes, which only victim
   choice in a full set reads, and no run fills a set. A check bound inside the design is refused
