@@ -32,7 +32,7 @@ the specification, and the input and output budgets under its Timing constraints
      - 1
      -
      - south
-     - Core clock, 850 MHz
+     - Core clock, 850 MHz (950 MHz at the speed grade)
    * - ``rst_n``
      - in
      - 1

@@ -20,7 +20,8 @@ host misses on its page, is stated in cycles under Dedupe rule in the interface 
 
 The block is one flat level (``buea_pfe``) of about 73,000 logic cells and 20 SRAM macros
 (``fakeregfile_128x64``, 1R1W, 128 x 64) in ASAP7, clocked at 850 MHz at the slow corner
-(SS, 0.63 V, 100 C), with scan and memory BIST. `Planned size`_ explains why it is larger than
+(SS, 0.63 V, 100 C), with scan and memory BIST. The same layout is also signed off as a
+950 MHz speed grade (1.052 ns), whose function at the ports is the same. `Planned size`_ explains why it is larger than
 the requirements' estimate. Its outline is an L, because the DRAM-cache controller sits in the
 notch. The ports and registers are specified in the Buea-PFE interface document, and the
 chip-level view is given in the integration notes.
@@ -402,9 +403,9 @@ corner, derated, it stands as follows.
    * - Total
      - 745
    * - Period
-     - 1,176
+     - 1,176 (950 MHz grade: 1,052)
    * - Slack
-     - 431
+     - 431 (950 MHz grade: 307)
 
 The macro figure rests on an abstract SRAM view that has a typical corner only
 (0.7 V, 25 C), so it is an estimate, and so are the total and the slack. The data path sums to

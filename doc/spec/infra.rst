@@ -10,9 +10,9 @@ after ``rst_n`` rises.
 Clocks
 ------
 
-``clk`` is the core clock (850 MHz, 1.176 ns). ``axi_clk`` is ``clk`` passed through a clock gate whose
-enable toggles in every ``clk`` cycle, so its rising edges fall on every second ``clk`` edge
-(425 MHz). Every AXI4-Lite port is sampled and driven on ``axi_clk``. ``axi_clk`` does not leave the
+``clk`` is the core clock (850 MHz, 1.176 ns, or 950 MHz, 1.052 ns, at the speed grade).
+``axi_clk`` is ``clk`` passed through a clock gate whose enable toggles in every ``clk`` cycle, so
+its rising edges fall on every second ``clk`` edge (425 MHz, or 475 MHz at the grade). Every AXI4-Lite port is sampled and driven on ``axi_clk``. ``axi_clk`` does not leave the
 block, so the block gives its phase on ``axi_clk_phase``, a registered output on ``clk``.
 ``axi_clk_phase`` is 1 in each ``clk`` cycle that ends on an ``axi_clk`` rising edge. Your AXI
 master must sample and change its signals only on those edges.
