@@ -237,7 +237,8 @@ The control-logic draw caught 20 of 20. The survivors of the first draw:
    * - 6
      - ``way_age[0]`` of stream way 7 inverted
      - Only victim choice reads the age class, and only in a set whose eight ways are all
-       valid. No run of the testbench fills a set.
+       valid. The directed check that fills a set (stale way) evicts by confidence, and no
+       check tells victims apart by age.
    * - 26
      - ``middle_prior`` of stream way 3 stuck at 0
      - The same: it changes the short age class in some time windows.
@@ -259,8 +260,9 @@ compares each way's age class with the idle time in every cycle. Sign-off refuse
   FAIL  design       13 of 14 items passed, 7 s
         fail bench/inside: 1 places where the bench reaches inside the design: tb/pfe_tb_stream_checks.sv:35 bind pfe_stream_table
 
-A check at the ports alone cannot see these mutants, because no run drives a set full, and new
-stimulus would need a change to the locked testbench. The miss is listed in ``signoff/pending``,
+A check at the ports would have to predict every eviction of the workload to see these mutants,
+which takes a model of the whole stream table in the bench, and a directed check of eviction by
+age needs new stimulus, which is a change to the locked testbench. Neither was written. The miss is listed in ``signoff/pending``,
 with which the same run ends in ``SIGNOFF PARTIAL`` with ``open: mutants``.
 
 G2's RTL draws again in the dedupe files. The same run on it caught 24 of 30 (1 proved

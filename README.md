@@ -16,9 +16,8 @@ stage from synthesis to GDS, the hand-off views, the whole `signoff run --releas
 read-back and the own checks in one command (run REL, 172 minutes at 8 threads a stage). It
 ended in `SIGNOFF PASS` (29 checks passed; frozen, antenna, rebuilt, levels and faults not
 applicable), `READBACK PASS` and every own check passing, with both goals of the sign-off limits
-met and `signoff/pending` empty. The table below gives run REL's figures for release 1.0's
-RTL (freeze `d4691d6`); `runs/release-1.0.rst` is its record and `runs/signoff-final.txt` holds
-its sign-off output and worst paths.
+met and `signoff/pending` empty. Release 1.0's RTL freeze is `d4691d6`; `runs/release-1.0.rst`
+is its record and `runs/signoff-final.txt` holds its sign-off output and worst paths.
 
 **Release 1.1 is in progress and not signed off.** It adds a 950 MHz speed grade (`clk`
 1.052 ns), signed off on the same layout as the 850 MHz product with its own configuration
@@ -29,7 +28,7 @@ dedupe table is compared with it by a random-simulation miter of 100 M cycles (`
 The bench passes 15 of 15 at both periods. Run G2 took main's RTL through the whole flow (its
 placement at 4 threads, so `make` at 8 threads places it anew) and sign-off of both grades gave
 `SIGNOFF OPEN` with 27 checks passed and only the mutant bar open: 24 of 30 against 26, because
-the locked testbench has no run that fills a stream-table set (`runs/grade-950-rtl.rst`,
+no check of the locked testbench tells victims apart by age (`runs/grade-950-rtl.rst`,
 `runs/grade-950-layout.rst`, `runs/signoff-g2.txt`). `make signoff` has not been run on main.
 
 | run G2, from the sign-off runs and own checks | 850 MHz product | 950 MHz grade |
@@ -86,8 +85,9 @@ Open for release 1.1:
   MBIST in more groups is not done.
 - Mutants of the changed RTL: 24 of 30 against the bar of 26 (control logic 19 of 20), listed in
   `signoff/pending`. Two survivors change only the stream ways' age classes, which only victim
-  choice in a full set reads, and no run fills a set. A check bound inside the design is refused
-  by sign-off, so the bar needs new stimulus in the locked testbench (`runs/grade-950-rtl.rst`).
+  choice in a full set reads, and no check tells victims apart by age. A check bound inside the design is refused
+  by sign-off, so the bar needs new stimulus in the locked testbench, or a model of the whole
+  stream table in a new bench file that predicts every eviction (`runs/grade-950-rtl.rst`).
 - The dedupe table's changes are simulated, not proved, equal to release 1.0's: the split proof
   (`make formal-dedupe`) closes six of its eight tasks, and the rows and table tasks do not
   finish (Timing equivalence proofs in the models chapter).
