@@ -85,9 +85,10 @@ Open for release 1.1:
   MBIST in more groups is not done.
 - Mutants of the changed RTL: 24 of 30 against the bar of 26 (control logic 19 of 20), listed in
   `signoff/pending`. Two survivors change only the stream ways' age classes, which only victim
-  choice in a full set reads, and no check tells victims apart by age. A check bound inside the design is refused
-  by sign-off, so the bar needs new stimulus in the locked testbench, or a model of the whole
-  stream table in a new bench file that predicts every eviction (`runs/grade-950-rtl.rst`).
+  choice in a full set reads, and no check tells victims apart by age. A check bound inside the
+  design is refused by sign-off, so the bar needs new stimulus in the locked testbench, or a
+  model of the whole stream table in a new bench file that predicts every eviction
+  (`runs/grade-950-rtl.rst`).
 - The dedupe table's changes are simulated, not proved, equal to release 1.0's: the split proof
   (`make formal-dedupe`) closes six of its eight tasks, and the rows and table tasks do not
   finish (Timing equivalence proofs in the models chapter).
