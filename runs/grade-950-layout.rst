@@ -153,3 +153,27 @@ macros counted at 47.12 mW together.
 The MBIST figure leaves the chip 0.48% (3.0 mV) of the specification's 3% on ``VDD`` at the
 grade. Review case DR-18 estimated the chip grid's own drop from the same current at about
 5 mV, so that share is too small, and its fix, MBIST in more groups, is not made yet.
+
+``make views-check`` wrote the hand-off views of G2's final database, with the standalone SDC
+per mode, corner and grade, and timed each grade's files against that grade's sign-off run.
+It ended in ``READBACK PASS``, every figure within 0.1 ps of sign-off::
+
+  grade   mode   corner constraints                      setup ps  sign-off   hold ps  sign-off
+  850     func   SS     buea_pfe_func_slow.sdc              124.6     124.6      17.9      17.9
+  850     func   TT     buea_pfe_func_typical.sdc           245.9     245.9      10.9      10.9
+  850     func   FF     buea_pfe_func_fast.sdc              303.3     303.3       5.2       5.2
+  850     shift  SS     buea_pfe_shift_slow.sdc             354.8     354.8      17.9      17.9
+  850     shift  TT     buea_pfe_shift_typical.sdc          367.0     367.0      10.9      10.9
+  850     shift  FF     buea_pfe_shift_fast.sdc             376.3     376.3       5.2       5.2
+  850     mbist  SS     buea_pfe_mbist_slow.sdc             124.6     124.6      17.9      17.9
+  850     mbist  TT     buea_pfe_mbist_typical.sdc          245.9     245.9      10.9      10.9
+  850     mbist  FF     buea_pfe_mbist_fast.sdc             303.3     303.3       5.2       5.2
+  950     func   SS     buea_pfe_950_func_slow.sdc            0.6       0.6      17.9      17.9
+  950     func   TT     buea_pfe_950_func_typical.sdc       121.9     121.9      10.9      10.9
+  950     func   FF     buea_pfe_950_func_fast.sdc          179.3     179.3       5.2       5.2
+  950     shift  SS     buea_pfe_shift_slow.sdc             354.8     354.8      17.9      17.9
+  950     shift  TT     buea_pfe_shift_typical.sdc          367.0     367.0      10.9      10.9
+  950     shift  FF     buea_pfe_shift_fast.sdc             376.3     376.3       5.2       5.2
+  950     mbist  SS     buea_pfe_950_mbist_slow.sdc           0.6       0.6      17.9      17.9
+  950     mbist  TT     buea_pfe_950_mbist_typical.sdc      121.9     121.9      10.9      10.9
+  950     mbist  FF     buea_pfe_950_mbist_fast.sdc         179.3     179.3       5.2       5.2

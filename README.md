@@ -29,7 +29,9 @@ The bench passes 15 of 15 at both periods. Run G2 took main's RTL through the wh
 placement at 4 threads, so `make` at 8 threads places it anew) and sign-off of both grades gave
 `SIGNOFF OPEN` with 27 checks passed and only the mutant bar open: 24 of 30 against 26, because
 no check of the locked testbench tells victims apart by age (`runs/grade-950-rtl.rst`,
-`runs/grade-950-layout.rst`, `runs/signoff-g2.txt`). `make signoff` has not been run on main.
+`runs/grade-950-layout.rst`, `runs/signoff-g2.txt`). Its own checks passed, and its hand-off
+views read back within 0.1 ps of each grade's sign-off run. `make signoff` has not been run on
+main.
 
 | run G2, from the sign-off runs and own checks | 850 MHz product | 950 MHz grade |
 |---|---|---|
