@@ -181,6 +181,18 @@ module buea_pfe_tb;
     .axi_rresp(axi_rresp)
   );
 
+  // request order on pf_*, from the port nets only
+  pfe_tb_issue_checks issue_checks (
+    .probe(probe),
+    .rst_n(rst_n),
+    .bist_mode(bist_mode),
+    .host_rd_valid(host_rd_valid),
+    .host_rd_ready(host_rd_ready),
+    .pf_valid(pf_valid),
+    .pf_ready(pf_ready),
+    .pf_page(pf_page)
+  );
+
   // first axi_clk edge after rst_n rises that takes an AXI transfer
   localparam longint FIRST_AXI_EDGE = 9;
 
@@ -843,6 +855,43 @@ module buea_pfe_tb;
                    end_count[1] - start_count[1], end_count[2] - start_count[2]));
   endtask
 
+  // The issue queue sends in the order of its requests, so the pages of a queue that was
+  // filled in order leave in that order. Entry skip is one that a demand record removed.
+  task automatic check_sent_in_order(logic [39:0] pages[9], int skip, string what);
+    int position;
+    int previous = -1;
+    foreach (pages[i]) begin
+      if (i == skip)
+        continue;
+      position = -1;
+      foreach (sent_order[j])
+        if (position < 0 && sent_order[j] == pages[i])
+          position = j;
+      if (position >= 0 && position < previous)
+        fail($sformatf("%s: queued page %h left before the page queued ahead of it", what, pages[i]));
+      if (position >= 0)
+        previous = position;
+    end
+  endtask
+
+  // Every candidate is lost in D0, dropped in D2, removed from the queue by a demand record or
+  // sent. So with pf_* idle and no read in flight, the counters balance. Call when settled.
+  task automatic check_candidates_balance(string what);
+    logic [31:0] candidates;
+    logic [31:0] lost;
+    logic [31:0] drops;
+    logic [31:0] removed;
+    logic [31:0] sent;
+    axi_read_value(REG_CANDIDATES, candidates);
+    axi_read_value(REG_SLOT_LOST, lost);
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+    axi_read_value(REG_QUEUE_REMOVED, removed);
+    axi_read_value(REG_PREFETCHES, sent);
+    if (candidates != lost + drops + removed + sent)
+      fail($sformatf("%s: %0d candidates, but %0d lost, %0d dropped, %0d removed and %0d sent", what, candidates, lost,
+                     drops, removed, sent));
+  endtask
+
   task automatic test_dedupe();
     logic [39:0] base;
     logic [39:0] queued[9];
@@ -906,6 +955,7 @@ module buea_pfe_tb;
       if (i != 4 && !sent_count.exists(queued[i]))
         fail($sformatf("queued page %h never left", queued[i]));
     end
+    check_sent_in_order(queued, 4, "miss on a queued page");
     if (rules.exemptions != exemptions + 1)
       fail("the held request was not the listed exception");
     expect_register(REG_QUEUE_REMOVED, removed + 1);
@@ -923,6 +973,8 @@ module buea_pfe_tb;
       fail("sixteen misses on one dedupe set marked no set");
     check_counters();
     print_counters();
+    settle(1000);
+    check_candidates_balance("dedupe run");
   endtask
 
   // unused feedback shortens the distance, used feedback does not
@@ -1062,6 +1114,50 @@ module buea_pfe_tb;
     expect_register(REG_RESET_DROPS, 32'(drops_expected));
   endtask
 
+  // Requests held under pf_ready low leave in their order once it rises, and every one leaves.
+  // Each pass sends one more request ahead of the stall than the pass before, so the oldest
+  // held request starts in a different slot of the issue queue in each pass.
+  task automatic queue_slot_passes();
+    logic [39:0] base;
+    int          first;
+    note("held requests from each queue slot");
+    backend.ready_mode = 0;
+    settle(800);
+    pulse_reset(8);
+    after_reset();
+    for (int pass = 0; pass < 8; pass++) begin
+      base = 40'h00_0700_0000 + 40'(pass) * 40'h1_0000;
+
+      // train a stream, which sends pass + 1 requests
+      for (int p = 0; p < 3 + pass; p++) begin
+        host_read(line_of(base + 40'(p), 0), 1'b1);
+        idle(3);
+      end
+      idle(20);
+
+      // hold seven more requests under pf_ready low, then let them go
+      // Completions wait meanwhile, so that no candidate loses its slot to one.
+      first = sent_order.size();
+      backend.deliver = 1'b0;
+      backend.ready_mode = 2;
+      for (int p = 3 + pass; p < 10 + pass; p++) begin
+        host_read(line_of(base + 40'(p), 0), 1'b1);
+        idle(1);
+      end
+      idle(20);
+      backend.ready_mode = 0;
+      idle(40);
+      backend.deliver = 1'b1;
+      if (sent_order.size() - first < 7)
+        fail($sformatf("queue pass %0d: %0d of 7 held requests left", pass, sent_order.size() - first));
+      for (int j = first + 1; j < sent_order.size(); j++)
+        if (sent_order[j] <= sent_order[j - 1])
+          fail($sformatf("queue pass %0d: %h left after %h", pass, sent_order[j], sent_order[j - 1]));
+      settle(800);
+      check_candidates_balance($sformatf("queue pass %0d", pass));
+    end
+  endtask
+
   task automatic test_resets();
     int cycles;
     logic [31:0] value;
@@ -1106,6 +1202,7 @@ module buea_pfe_tb;
       settle(800);
       check_reset_drops();
       check_counters();
+      check_candidates_balance($sformatf("reset %0d", i));
       backend.ready_mode = 1;
     end
 
@@ -1133,6 +1230,7 @@ module buea_pfe_tb;
       expect_register(REG_CTRL, 32'h0000_0301);
       axi_write_check(REG_CTRL, CTRL_RESET);
     end
+    queue_slot_passes();
   endtask
 
   // Keep AW, W and AR up until the slave has taken them after the reset, then collect B and R.
@@ -3060,6 +3158,241 @@ module buea_pfe_tb;
     settle(1500);
   endtask
 
+  // A second mark on a set that is already marked stays until it times out, even when the page
+  // of the first mark completes. The first mark comes from a blocked record of the listed page,
+  // which takes a list entry. The second comes from a record that arrives at a full queue, as in
+  // the overflow mark above, and drops that entry. The set's bit 3 is 0.
+  task automatic directed_second_mark();
+    logic [39:0] base = 40'h00_9500_0000;
+    logic [39:0] listed = base + 40'h7_0000 + 40'h11;
+    logic [39:0] blocked = base + 40'h22;
+    logic [39:0] arriving = base + 40'h3_0000 + 40'h11;
+    logic [39:0] target = arriving + 40'h1000;
+    logic [31:0] marks;
+    logic [31:0] drops;
+    longint      start;
+    int          latency[4] = '{backend.latency_min, backend.latency_max, backend.demand_latency_min,
+                                backend.demand_latency_max};
+    note("directed second mark on a marked set");
+    settle(1500);
+    idle(2 * fill_timeout + 16);
+    backend.demand_latency_min = 900;
+    backend.demand_latency_max = 900;
+    backend.latency_min = 900;
+    backend.latency_max = 900;
+
+    // mark the set through a blocked record of the listed page
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(listed + 40'(i) * 40'h80, 0), 1'b0);
+    idle(20);
+    axi_read_value(REG_UNTRACKED_MARKS, marks);
+    host_read(line_of(listed, 0), 1'b0);
+    idle(20);
+    expect_change(REG_UNTRACKED_MARKS, marks, 1, "second mark: blocked record of the listed page");
+
+    // fill the set of the oldest record
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(blocked + 40'(i) * 40'h80, 0), 1'b0);
+    idle(20);
+    axi_read_value(REG_UNTRACKED_MARKS, marks);
+
+    // oldest record and seven behind it under completions, then a record into the marked set
+    start = edge_index + 8;
+    for (int i = 0; i < 16; i++)
+      plan_completion(start + i, 40'hEE_0000_0000 + 40'(i) * 40'h80 + 40'h5A);
+    plan_completion(start + 16, blocked + 40'h80);
+    plan_read(start + 4, blocked, 1'b0);
+    for (int i = 1; i <= 7; i++)
+      plan_read(start + 4 + i, base + 40'h5_0000 + 40'(i) * 40'h1001 + 40'h40, 1'b0);
+    plan_read(start + 18, arriving, 1'b0);
+    play_plan(start);
+    idle(30);
+    expect_change(REG_UNTRACKED_MARKS, marks, 1, "second mark: record at a full queue into the marked set");
+
+    // complete the listed page, then the set's other fills
+    start = edge_index + 4;
+    plan_completion(start, listed);
+    for (int i = 1; i <= 4; i++)
+      plan_completion(start + 2 + i, listed + 40'(i) * 40'h80);
+    play_plan(start);
+    idle(20);
+
+    // the set stays marked, so a candidate into it is dropped
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+    for (int k = 3; k > 0; k--) begin
+      host_read(line_of(target - 40'(k), 0), 1'b1);
+      idle(3);
+    end
+    idle(12);
+    expect_change(REG_DEDUPE_DROPS, drops, 1, "second mark: candidate after the listed page completed");
+    if (sent_count.exists(target))
+      fail($sformatf("second mark: %h left into a set marked twice", target));
+    backend.latency_min = latency[0];
+    backend.latency_max = latency[1];
+    backend.demand_latency_min = latency[2];
+    backend.demand_latency_max = latency[3];
+    settle(1500);
+  endtask
+
+  // Victim choice by age class and confidence, each case in a stream set of its own and after
+  // a reset, so that the set starts empty and the victim pointer counts from 0. Way k of the
+  // set is allocated by the k-th read and trained to confidence conf[k]. Its last read lands
+  // age[k] cycles before the read that allocates the ninth stream, and the victim that the
+  // rules of Victim choice give is checked by reading every stream again: a kept stream steps
+  // and gives a candidate, the evicted one is read last and starts a new stream.
+  int victim_pointer = 0;
+
+  function automatic int predicted_victim(int conf[8], longint age[8], int pointer);
+    bit chosen[8];
+    int lowest = 8;
+    int limit = 0;
+    foreach (age[k])
+      if (age[k] >= 1024)
+        limit = 1024;
+    if (limit == 0)
+      foreach (age[k])
+        if (age[k] >= 64)
+          limit = 64;
+    foreach (age[k]) begin
+      chosen[k] = age[k] >= limit;
+      if (chosen[k] && conf[k] < lowest)
+        lowest = conf[k];
+    end
+    for (int step = 0; step < 8; step++)
+      if (chosen[(pointer + step) % 8] && conf[(pointer + step) % 8] == lowest)
+        return (pointer + step) % 8;
+    return -1;
+  endfunction
+
+  task automatic victim_case(string what, logic [39:0] base, int conf[8], int age[8], int phase = -1);
+    int          spread[9] = '{0, 1, 3, 6, 10, 15, 21, 28, 36};
+    logic [39:0] region_page[9];
+    longint      read_edge[8];
+    longint      measured[8];
+    longint      start;
+    longint      allocate_edge;
+    int          oldest = 0;
+    int          victim;
+    note($sformatf("directed victim classes: %s", what));
+    foreach (region_page[k])
+      region_page[k] = base + 40'(spread[k]) * 40'h800;
+
+    // allocate ways 0 to 7 of the empty set, then train all but the last read of each
+    for (int k = 0; k < 8; k++) begin
+      host_read(line_of(region_page[k], 0), 1'b1);
+      idle(5);
+    end
+    victim_pointer = (victim_pointer + 8) % 8;
+    for (int k = 0; k < 8; k++)
+      for (int step = 1; step < conf[k]; step++) begin
+        host_read(line_of(region_page[k] + 40'(step), 0), 1'b1);
+        idle(5);
+      end
+
+    // place each way's last read age[k] edges before the allocation
+    foreach (age[k])
+      oldest = age[k] > oldest ? age[k] : oldest;
+    start = edge_index + 8;
+    allocate_edge = start + oldest;
+    if (phase >= 0)
+      allocate_edge += longint'((phase - allocate_edge % 64 + 64) % 64);
+    for (int k = 0; k < 8; k++) begin
+      read_edge[k] = allocate_edge - age[k];
+      plan_read(read_edge[k], region_page[k] + 40'(conf[k]), 1'b1);
+    end
+    plan_read(allocate_edge, region_page[8], 1'b1);
+    play_plan(allocate_edge - oldest);
+    foreach (measured[k])
+      measured[k] = allocate_edge - read_edge[k];
+    victim = predicted_victim(conf, measured, victim_pointer);
+    victim_pointer = (victim_pointer + 1) % 8;
+    note($sformatf("victim classes: %s, way %0d expected, allocation at edge %0d (edge mod 64 = %0d)", what, victim,
+                   allocate_edge, allocate_edge % 64));
+    idle(12);
+
+    // read the kept streams, then the evicted one
+    for (int k = 0; k < 8; k++)
+      if (k != victim)
+        read_candidates(region_page[k] + 40'(conf[k] + 1), 1, $sformatf("victim classes: %s, kept stream of way %0d", what, k));
+    read_candidates(region_page[victim] + 40'(conf[victim] + 1), 0,
+                    $sformatf("victim classes: %s, evicted stream of way %0d", what, victim));
+    victim_pointer = (victim_pointer + 1) % 8;
+  endtask
+
+  task automatic directed_victim_classes();
+    note("directed victim choice by age class and confidence");
+
+    // Young ways of the lowest confidence beside idle ones. Ways 3 and 7 moved 60 and 40
+    // cycles ago, so the victim comes from the six idle ways. The time base is not visible at
+    // the ports, so the case runs again with the allocation on edges 16 and 48 modulo 64. In
+    // one of the two, way 3's age borrows from bit 6 of the time.
+    victim_case("young ways of low confidence", 40'h00_A000_0010, '{2, 2, 2, 1, 2, 2, 2, 1},
+                '{300, 260, 220, 60, 180, 140, 100, 40});
+    victim_case("young ways of low confidence, allocation on edge 16 modulo 64", 40'h00_A100_0020, '{2, 2, 2, 1, 2, 2, 2, 1},
+                '{300, 260, 220, 60, 180, 140, 100, 40}, 16);
+    victim_case("young ways of low confidence, allocation on edge 48 modulo 64", 40'h00_A200_0030, '{2, 2, 2, 1, 2, 2, 2, 1},
+                '{300, 260, 220, 60, 180, 140, 100, 40}, 48);
+
+    // One idle way of the highest confidence among young ones: it is the only way of 64 cycles
+    // or more, so it goes.
+    victim_case("one idle way of high confidence", 40'h00_A300_0040, '{2, 2, 2, 2, 2, 2, 2, 3},
+                '{50, 44, 38, 30, 24, 18, 12, 200});
+
+    // Ways of 1,024 cycles or more go first whatever their confidence.
+    victim_case("long-idle ways of high confidence", 40'h00_A400_0050, '{1, 4, 1, 1, 1, 3, 1, 1},
+                '{600, 1200, 400, 300, 50, 1100, 30, 10});
+
+    // Equal confidence in all three classes: the pointer picks among the long-idle ways.
+    victim_case("equal confidence in three classes", 40'h00_A500_0060, '{2, 2, 2, 2, 2, 2, 2, 2},
+                '{500, 400, 1300, 300, 50, 30, 1150, 10});
+  endtask
+
+  // The scrub counts its epochs from the end of the core reset, and an epoch ends once it is
+  // ceil(FILL_TIMEOUT / 8) unstalled cycles long for the value of the moment. FILL_TIMEOUT is
+  // written in the first epoch and eight demand records early in the second, so their entries
+  // are old only when the tenth epoch begins. The back end never completes them.
+  task automatic directed_scrub_epochs();
+    int          timeout = 8000;
+    int          epoch = (timeout + 7) / 8;
+    logic [39:0] page;
+    logic [31:0] scrubbed;
+    note("directed scrub epochs after a reset");
+
+    // keep the reset value at the first write, then shorten it early in the first epoch
+    fill_timeout = 32'h2_0000;
+    settle(1500);
+    pulse_reset(8);
+    after_reset(1'b0);
+    axi_write_check(REG_FILL_TIMEOUT, timeout);
+    fill_timeout = timeout;
+    rules.holdoff = timeout;
+    backend.latency_bound = timeout - 64;
+
+    // write eight entries early in the second epoch, in sets of their own
+    if (rules.rise_age > 6 + epoch / 4)
+      fail($sformatf("scrub epochs: FILL_TIMEOUT written %0d edges after reset, late in the first epoch", rules.rise_age));
+    wait (rules.rise_age >= 6 + epoch + 30);
+    @(negedge clk);
+    for (int i = 0; i < 8; i++) begin
+      page = 40'h00_9600_0000 + 40'(i * i) * 40'h1_3001 + 40'(i) * 40'h11;
+      host_read(line_of(page, 0), 1'b0);
+      backend.fills.delete(page);
+      idle(3);
+    end
+
+    // check that none is scrubbed before the tenth epoch and all are in it
+    wait (rules.rise_age >= 6 + 10 * epoch - 300);
+    @(negedge clk);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    if (scrubbed != 0)
+      fail($sformatf("scrub epochs: %0d entries scrubbed 300 cycles before the tenth epoch", scrubbed));
+    wait (rules.rise_age >= 6 + 10 * epoch + 600);
+    @(negedge clk);
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    if (scrubbed != 8)
+      fail($sformatf("scrub epochs: %0d of 8 entries scrubbed 600 cycles into the tenth epoch", scrubbed));
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -3107,6 +3440,21 @@ module buea_pfe_tb;
     directed_completion_at_check();
     check_counters();
     print_counters();
+
+    // added cases, after a reset so that they start from an empty table
+    note("directed cases after a reset");
+    fill_timeout = 1024;
+    settle(1500);
+    pulse_reset(8);
+    after_reset();
+    directed_victim_classes();
+    directed_second_mark();
+    check_counters();
+    check_candidates_balance("directed cases after a reset");
+    print_counters();
+    directed_scrub_epochs();
+    check_counters();
+    print_counters();
   endtask
 
   // run selection
@@ -3131,7 +3479,7 @@ module buea_pfe_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     idle(4);
-    errors += rules.failures + backend.failures;
+    errors += rules.failures + backend.failures + issue_checks.failures;
     if (errors == 0)
       $display("BENCH PASS");
     else

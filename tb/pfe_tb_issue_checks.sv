@@ -1,6 +1,6 @@
 // Issue queue checks on pf_*
 
-// Bound into the testbench top, where it reads only the nets on the block's ports.
+// Instantiated in the testbench top, where it reads only the nets on the block's ports.
 // The issue queue drives pf_* whenever it holds a request, so pf_valid low means that it is
 // empty. Each host read gives at most one candidate, which reaches pf_valid no earlier than
 // 9 cycles after the edge that takes the read. The k-th request that a busy period of pf_valid
@@ -20,6 +20,7 @@ module pfe_tb_issue_checks (
   localparam int LATENCY = 10;
   localparam int HISTORY = 16;
 
+  int     failures = 0;
   longint edge_index = 0;
   longint reset_edge = 0;
   longint reads_total = 0;
@@ -65,6 +66,7 @@ module pfe_tb_issue_checks (
         if (reads_in_window < shown) begin
           $display("BENCH FAIL issue order: request %0d of the busy period from edge %0d, page %h, shown at edge %0d after only %0d host reads",
                    shown, period_start, pf_page, edge_index, reads_in_window);
+          failures++;
           $error("issue order");
         end
       end
@@ -74,14 +76,3 @@ module pfe_tb_issue_checks (
     valid_before = pf_valid;
   end
 endmodule
-
-bind buea_pfe_tb pfe_tb_issue_checks issue_checks (
-  .probe(probe),
-  .rst_n(rst_n),
-  .bist_mode(bist_mode),
-  .host_rd_valid(host_rd_valid),
-  .host_rd_ready(host_rd_ready),
-  .pf_valid(pf_valid),
-  .pf_ready(pf_ready),
-  .pf_page(pf_page)
-);

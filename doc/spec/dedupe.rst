@@ -202,9 +202,13 @@ The scrub clears entries whose fill never completed. An entry's age is counted i
 ceil(``FILL_TIMEOUT`` / 8) cycles, and only cycles in which ``pf_*`` is not stalled
 (``pf_valid`` high and ``pf_ready`` low) count. An entry is old once the epoch has advanced 9
 times since its write, that is after at least ``FILL_TIMEOUT`` unstalled cycles and at most
-9 x ceil(``FILL_TIMEOUT`` / 8) of them. The scrub walk steps through the 128 sets in its turns
-of the idle read port, skipping sets with no valid entry without a read. It clears one old
-entry in each visit, counts it in ``SCRUBBED`` and visits the same set again.
+9 x ceil(``FILL_TIMEOUT`` / 8) of them. The first epoch begins when the core reset ends (edge 6
+of the reset release), and an epoch ends in the unstalled cycle in which its length reaches
+ceil(``FILL_TIMEOUT`` / 8) for the value of ``FILL_TIMEOUT`` in that cycle. A write of
+``FILL_TIMEOUT`` therefore takes effect in the epoch in progress. The scrub walk steps through
+the 128 sets in its turns of the idle read port, skipping sets with no valid entry without a
+read. It clears one old entry in each visit, counts it in ``SCRUBBED`` and visits the same set
+again.
 
 Because a stall stops the age, a prefetch that waits under ``pf_ready`` low is never scrubbed
 before its request has left. For example, with ``FILL_TIMEOUT`` = 100,000, a candidate
