@@ -1050,6 +1050,7 @@ module buea_pfe_tb;
     if (value - dropped < 24)
       fail($sformatf("%0d of 40 reports to new regions dropped, expected at least 24", value - dropped));
     check_counters();
+    long_epoch_scrub();
   endtask
 
   // background traffic for the reset runs: streams, misses, stalls, feedback and register reads
@@ -3393,6 +3394,172 @@ module buea_pfe_tb;
       fail($sformatf("scrub epochs: %0d of 8 entries scrubbed 600 cycles into the tenth epoch", scrubbed));
   endtask
 
+  // A mark whose page has its prefetch in the table is released only by a release check in an
+  // idle slot. While candidates hold the read port in every cycle, no idle slot comes, so a
+  // candidate of the listed page itself, which is dropped as outstanding, releases nothing, and
+  // a later candidate into the set is dropped. The record at a full queue is set up as in the
+  // overflow mark above.
+  task automatic directed_release_busy_port();
+    logic [39:0] base = 40'h00_9800_0000;
+    logic [39:0] listed = base + 40'h7_0000 + 40'h11;
+    logic [39:0] blocked = base + 40'h22;
+    logic [39:0] arriving = base + 40'h3_0000 + 40'h3B;
+    logic [39:0] target = arriving + 40'h1000;
+    logic [39:0] filler = base + 40'h9_0000 + 40'h1_0000;
+    logic [31:0] marks;
+    logic [31:0] drops;
+    longint      start;
+    int          filler_step = 3;
+    int          latency[4] = '{backend.latency_min, backend.latency_max, backend.demand_latency_min,
+                                backend.demand_latency_max};
+    note("directed mark release under a busy read port");
+    settle(1500);
+    idle(2 * fill_timeout + 16);
+    backend.demand_latency_min = 900;
+    backend.demand_latency_max = 900;
+    backend.latency_min = 900;
+    backend.latency_max = 900;
+
+    // mark one set through a blocked record, which takes the first list entry
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(listed + 40'(i) * 40'h80, 0), 1'b0);
+    idle(20);
+    host_read(line_of(listed, 0), 1'b0);
+    idle(20);
+
+    // fill the set of the oldest record and prefetch the arriving page
+    for (int i = 1; i <= 4; i++)
+      host_read(line_of(blocked + 40'(i) * 40'h80, 0), 1'b0);
+    for (int k = 3; k > 0; k--) begin
+      host_read(line_of(arriving - 40'(k), 0), 1'b1);
+      idle(3);
+    end
+    idle(12);
+    if (!sent_count.exists(arriving))
+      fail($sformatf("release under a busy port: no prefetch of %h to start with", arriving));
+
+    // train the target's stream and a filler stream, each one read short of a candidate
+    host_read(line_of(target - 40'd3, 0), 1'b1);
+    idle(3);
+    host_read(line_of(target - 40'd2, 0), 1'b1);
+    idle(3);
+    for (int k = 0; k < filler_step; k++) begin
+      host_read(line_of(filler + 40'(k), 0), 1'b1);
+      idle(3);
+    end
+    idle(20);
+    axi_read_value(REG_UNTRACKED_MARKS, marks);
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+
+    // oldest record and seven behind it under completions, then the arriving record, then a
+    // candidate in every cycle: the filler stream's, the arriving page's and the target's
+    start = edge_index + 8;
+    for (int i = 0; i < 16; i++)
+      plan_completion(start + i, 40'hEF_0000_0000 + 40'(i) * 40'h80 + 40'h5A);
+    plan_completion(start + 16, blocked + 40'h80);
+    plan_read(start + 4, blocked, 1'b0);
+    for (int i = 1; i <= 7; i++)
+      plan_read(start + 4 + i, base + 40'h5_0000 + 40'(i) * 40'h1001 + 40'h40, 1'b0);
+    plan_read(start + 18, arriving, 1'b0);
+    // The listed page's own candidate comes from a stream of stride 32 that the stride history
+    // starts at its third page, with distance 1.
+    plan_read(start + 13, arriving - 40'd96, 1'b1);
+    plan_read(start + 15, arriving - 40'd64, 1'b1);
+    for (int at = 13; at <= 27; at++)
+      if (at == 19) begin
+        plan_read(start + at, arriving - 40'd32, 1'b1);
+      end else if (at == 13 || at == 15) begin
+        continue;
+      end else if (at == 21) begin
+        plan_read(start + at, target - 40'd1, 1'b1);
+      end else if (at != 18) begin
+        plan_read(start + at, filler + 40'(filler_step), 1'b1);
+        filler_step++;
+      end
+    play_plan(start);
+    idle(30);
+    expect_change(REG_UNTRACKED_MARKS, marks, 1, "release under a busy port: record at a full queue");
+    expect_change(REG_DEDUPE_DROPS, drops, 2, "release under a busy port: the listed page's and the target's candidates");
+    if (sent_count.exists(target))
+      fail($sformatf("release under a busy port: %h left into the marked set", target));
+    backend.latency_min = latency[0];
+    backend.latency_max = latency[1];
+    backend.demand_latency_min = latency[2];
+    backend.demand_latency_max = latency[3];
+    settle(1500);
+  endtask
+
+  // A completion of a recorded page takes it out of the intake's filter, so a later miss on the
+  // page is recorded again, and a miss before its next completion is not.
+  task automatic directed_filter_completion();
+    logic [39:0] page = 40'h00_9900_0045;
+    logic [31:0] records;
+    int          waited = 0;
+    note("directed filter entry cleared by a completion");
+    settle(1500);
+    axi_read_value(REG_DEMAND_RECORDS, records);
+    host_read(line_of(page, 1), 1'b0);
+    while (backend.outstanding(page) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    idle(4);
+    host_read(line_of(page, 2), 1'b0);
+    idle(4);
+    host_read(line_of(page, 3), 1'b0);
+    idle(8);
+    expect_change(REG_DEMAND_RECORDS, records, 2, "filter: miss, completion, then two misses on one page");
+    settle(1500);
+  endtask
+
+  // Pages 2,600 cycles apart against channel latencies of at most 2,048 leave the largest rung
+  // at 1. Four unused reports raise the stream's cut-back level to 1, and max(1, 1 >> 1) keeps
+  // its distance at 1.
+  task automatic directed_distance_floor();
+    logic [39:0] base = 40'h00_9A00_0030;
+    note("directed distance floor after a cut-back");
+    for (int k = 0; k < 3; k++) begin
+      host_read(line_of(base + 40'(k), 0), 1'b1);
+      idle(k < 2 ? 2600 : 5);
+    end
+    repeat (4) send_feedback(base, FB_UNUSED);
+    idle(10);
+    host_read(line_of(base + 40'd3, 0), 1'b1);
+    idle(5);
+    host_read(line_of(base + 40'd4, 0), 1'b1);
+    idle(12);
+    foreach (sent_count[page])
+      if (page >= base && page < base + 40'h10)
+        note($sformatf("distance floor: %h sent", page));
+    if (!sent_count.exists(base + 40'd5))
+      fail($sformatf("distance floor: no prefetch of %h at distance 1 after the cut-back", base + 40'd5));
+  endtask
+
+  // An epoch of more than 8,191 cycles. An entry whose fill never completes is scrubbed no
+  // earlier than FILL_TIMEOUT and no later than 9 epochs after its write, once the scrub walk
+  // comes by.
+  task automatic long_epoch_scrub();
+    int          timeout = 65544;
+    int          epoch = (timeout + 7) / 8;
+    logic [39:0] page = 40'h00_9B00_0077;
+    logic [31:0] scrubbed;
+    longint      written;
+    note("scrub with epochs of more than 8,191 cycles");
+    settle(1500);
+    axi_write_check(REG_FILL_TIMEOUT, timeout);
+    fill_timeout = timeout;
+    backend.latency_bound = timeout - 64;
+    axi_read_value(REG_SCRUBBED, scrubbed);
+    host_read(line_of(page, 0), 1'b0);
+    backend.fills.delete(page);
+    written = edge_index;
+    idle(timeout - 200);
+    expect_change(REG_SCRUBBED, scrubbed, 0, "long epochs: 200 cycles before FILL_TIMEOUT");
+    idle(9 * epoch - timeout + 800);
+    expect_change(REG_SCRUBBED, scrubbed, 1, "long epochs: 600 cycles after 9 epochs");
+    note($sformatf("long epochs: checked %0d cycles after the write", edge_index - written));
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -3449,10 +3616,13 @@ module buea_pfe_tb;
     after_reset();
     directed_victim_classes();
     directed_second_mark();
+    directed_release_busy_port();
+    directed_filter_completion();
     check_counters();
     check_candidates_balance("directed cases after a reset");
     print_counters();
     directed_scrub_epochs();
+    directed_distance_floor();
     check_counters();
     print_counters();
   endtask
