@@ -3490,25 +3490,29 @@ module buea_pfe_tb;
   endtask
 
   // A completion of a recorded page takes it out of the intake's filter, so a later miss on the
-  // page is recorded again, and a miss before its next completion is not.
+  // page is recorded again, and a miss before its next completion is not. Sixty-four pages take
+  // every slot of the filter once.
   task automatic directed_filter_completion();
-    logic [39:0] page = 40'h00_9900_0045;
+    logic [39:0] base = 40'h00_9900_0045;
     logic [31:0] records;
     int          waited = 0;
-    note("directed filter entry cleared by a completion");
+    note("directed filter entries cleared by completions");
     settle(1500);
-    axi_read_value(REG_DEMAND_RECORDS, records);
-    host_read(line_of(page, 1), 1'b0);
-    while (backend.outstanding(page) && waited < 1000) begin
-      @(negedge clk);
-      waited++;
+    for (int pass = 1; pass < 4; pass++) begin
+      axi_read_value(REG_DEMAND_RECORDS, records);
+      for (int k = 0; k < 64; k++)
+        host_read(line_of(base + 40'(k) * 40'h1_0001, pass), 1'b0);
+      idle(8);
+      expect_change(REG_DEMAND_RECORDS, records, pass < 3 ? 64 : 0,
+                    $sformatf("filter: misses on 64 pages, pass %0d", pass));
+
+      // let every fill complete after the first pass
+      while (pass == 1 && backend.fills.size() > 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      idle(4);
     end
-    idle(4);
-    host_read(line_of(page, 2), 1'b0);
-    idle(4);
-    host_read(line_of(page, 3), 1'b0);
-    idle(8);
-    expect_change(REG_DEMAND_RECORDS, records, 2, "filter: miss, completion, then two misses on one page");
     settle(1500);
   endtask
 
