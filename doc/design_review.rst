@@ -277,11 +277,14 @@ and at mode changes when one layout is signed off at two periods.
        pass.
      - serious
      - Survivors within the bar go in the run record, not the pending list. A better test is
-       added in a new bench file that only adds checks, and the locked files stay unchanged.
-     - Sign-off ``mutants`` of both configurations (run G2: 24 of 30 and 19 of 20 at both
-       grades; run REL11, with the issue order check: 25 of 30 and 19 of 20, under the first bar
-       and listed as open). The five survivors left show nothing at the ports in any run, so no
-       added check can reach the bar (``runs/issue-order-check.rst``)
+       added to the testbench by addition only: new sequences after the existing ones, and new
+       checks, with every existing check, sequence and run kept.
+     - Sign-off ``mutants`` of both configurations (run G2: 24 of 30 and 19 of 20; run REL11,
+       with the issue order check: 25 of 30). The directed run's victim classes, second mark,
+       mark release under a busy read port and scrub epochs, the feedback run's long epochs,
+       and the queue order and candidate balance checks of the dedupe and resets runs
+       (``runs/testbench-additions.rst``) give 29 of 30 and 20 of 20 at both grades (run
+       REL12). The one survivor left cannot show at the ports
    * - DR-21
      - The plan gave ``pf_*`` 427 ps less the clock's insertion delay. Port budgets count from
        the registers' mean clock arrival, so the insertion cancels and the budget is 427 ps

@@ -171,3 +171,9 @@ Other records:
   the issue order check that catches one of them.
 - ``mbist-ir-groups.rst``: the MBIST IR drop against the number of MBIST groups, on run G2's
   database.
+- ``testbench-additions.rst``: the testbench cases and checks added for the mutant survivors,
+  file by file against the locked testbench, each seen to fail on its mutant.
+- ``mutants-seeds-1.1.rst``: sign-off's mutants of main's RTL on the draws of seeds 3 and 17,
+  with a verdict for each survivor.
+- ``drc-windows-rel11.rst``: ten DRC draws on run REL11's layout and the windows that they
+  cover.
