@@ -155,6 +155,18 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; no judged DRC marker
      - 12,149.1 routed (52.8%)
      - ``release-1.1-candidate.rst``
+   * - REL12
+     - a8ab3fc
+     - ``make signoff`` from a clean clone: every stage to GDS, views, ``SIGNOFF PASS`` of both
+       grades with ``--release``, read-back and own checks passing; every database equal to
+       REL11's
+     - +0.57 after the ECO (sign-off: +0.57 at 950 MHz, +124.6 at 850 MHz)
+     - 0
+     - +5.22 at FF
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 12,149.1 routed (52.8%)
+     - ``release-1.1.rst``
 
 Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
 

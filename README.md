@@ -8,32 +8,26 @@ ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 1
 L-shaped outline whose notch holds the DRAM-cache controller. A 950 MHz speed grade is timed on
 the same layout.
 
-![Routed layout of run REL11: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), routing muted](runs/layout.png)
+![Routed layout of run REL12: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), routing muted](runs/layout.png)
+
+**Release 1.1** is commit `a68cdd9`, **signed off** at 850 MHz and at the 950 MHz grade (`clk`
+1.052 ns) on one layout (run REL12, `runs/release-1.1.rst`, `runs/signoff-rel12.txt`). `make
+signoff` in a fresh clone with an empty build folder rebuilt every stage, the views and the
+database of run REL11 byte for byte, and ended in `SIGNOFF PASS` for `signoff/buea_pfe.toml`
+and for `signoff/buea_pfe_950.toml`, `READBACK PASS` and `OWN CHECKS PASS`, with
+`signoff/pending` empty. Release 1.1 adds the grade, with its own configuration, on main's RTL
+(frozen for the grade at commit `a8ab3fc`, which restructures the longest paths without moving
+any result to another cycle), and a testbench grown by addition only so that it reaches the
+mutant survivors (`runs/testbench-additions.rst`).
 
 **Release 1.0** is commit `1047e8c`, **signed off** at 850 MHz on the specification's outline
-(run REL, `runs/release-1.0.rst`, `runs/signoff-final.txt`): `make signoff` in a fresh clone
-ended in `SIGNOFF PASS`, `READBACK PASS` and every own check passing, with
-`signoff/pending` empty.
+(run REL, `runs/release-1.0.rst`, `runs/signoff-final.txt`).
 
-**Release 1.1 is not cut.** It adds the 950 MHz grade (`clk` 1.052 ns) on the layout of the
-850 MHz product, with its own configuration `signoff/buea_pfe_950.toml`, and the flow closes
-at the grade. Main's RTL (frozen for the grade at commit `a8ab3fc`) restructures the longest
-paths without moving any result to another cycle. `make signoff` from a fresh clone with an
-empty build folder (run REL11, `runs/release-1.1-candidate.rst`) rebuilt run G2's layout byte
-for byte, and its sign-off of both grades on that database, at commit `faf8290`, met every
-timing, power and layout target, with the read-back and every own check passing. `--release`
-failed at both grades on two items only. The mutant bar: 25 of 30 caught against 26, where the
-five survivors leave every output port unchanged in all 12 runs of the locked testbench
-(`runs/issue-order-check.rst`), so the bar cannot be met without new stimulus in a locked file.
-And the design check, which counts the testbench's new issue order check, bound into the
-testbench top, as reaching inside the design, a fault of the tool. Release 1.1 waits for a
-testbench that can reach the last survivors.
-
-Figures below are from run REL11 (database built at commit `bd38924`, sign-off at `faf8290`)
+Figures below are from run REL12 (stages built at commit `10ebb74`, sign-off at `a68cdd9`)
 except where a row names another run. Power, IR drop and the paths that touch a macro rest on
 the abstract, typical-only register file model and are estimates.
 
-| 950 MHz grade, run REL11 | figure |
+| 950 MHz grade, run REL12 | figure |
 |---|---|
 | setup slack at SS (`func`, `mbist`) | +0.57 ps |
 | hold slack at FF, every mode | +5.22 ps |
@@ -58,11 +52,11 @@ the abstract, typical-only register file model and are estimates.
 | scan chains | 12, lengths within 5% | 12 of 903 to 904 flops (0.1%); all 10,841 scan flops shift through | `make own-checks` |
 | power in `func` at the workload | no target | 74.7 mW at TT, of which 48.5 mW in the macros | sign-off `power` |
 | static IR drop | at most 3% per rail | 0.95% (6.66 mV) in `func`; in MBIST at the grade's clock 2.52% on `VDD`, 1.62% on `VSS` | sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs` |
+| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn, nor in ten draws covering 258 of the 366 windows over the L; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/drc-windows-rel11.rst` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 71,621 logic cells, 85,794 after synthesis, 10,843 registers | sign-off `size` |
-| mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 (one further mutant proved equivalent); 24 of 30 before the issue order check | sign-off `mutants`; `runs/issue-order-check.rst` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at both grades (one further mutant proved equivalent); seeds 3 and 17 give 27 and 26 of 30 | sign-off `mutants`; `runs/mutants-seeds-1.1.rst` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
 
 ## Closed and open
@@ -70,45 +64,38 @@ the abstract, typical-only register file model and are estimates.
 Closed: the specification and review table, the reference model, the Murphi models of the dedupe
 messages and of both pipelines (`make model`), the proofs in `make formal` (the dedupe table's
 read slot, and the issue queue, intake and stream table against release 1.0), the full-size RTL,
-the self-checking testbench (12 runs, all passing at both grades), constraints for `func`,
-`shift` and `mbist` at each grade, the flow from RTL to GDS on the L-shaped floorplan at the
+the self-checking testbench (12 runs, all passing at both grades, in 1.8 s and 2.2 s of
+Verilator wall time in run REL12), constraints for `func`, `shift` and `mbist` at each grade, the flow from RTL to GDS on the L-shaped floorplan at the
 specification's outline (placement, clock tree, hold repair in all three modes, routing, fill, a
-scripted ECO whose closing report equals sign-off's timing), the whole sign-off of both grades
-with every check passing but the mutant bar and one design item that the tool misjudges, the
-hand-off views with their read-back for each grade, the own checks, release 1.0, and `make
-signoff` of main's layout from a clean clone (run REL11).
+scripted ECO whose closing report equals sign-off's timing), the whole sign-off of both grades,
+the hand-off views with their read-back for each grade, the own checks, and releases 1.0 and 1.1.
 
-Open for release 1.1:
-- The mutant bar: 25 of 30 caught against 26 (control logic 19 of 20), listed in
-  `signoff/pending`. The five survivors leave every output port unchanged in all 12 runs, so
-  only new stimulus in the locked testbench can catch them (`runs/issue-order-check.rst`).
-  Because of this row, `signoff run --release` fails at both grades and `make signoff` ends
-  failed after running every other part.
-- Sign-off's design check counts the issue order check's bind into the testbench top as
-  reaching inside the design. The item is listed in `signoff/pending` as a fault of the
-  tool; the check reads only the nets on the block's ports.
+Open, and not failing any check:
 - MBIST's IR drop at the grade leaves the chip 3.0 mV (review case DR-18). More MBIST groups
   would leave 5.4 mV at most, because one macro's own current gives 2.15%
   (`runs/mbist-ir-groups.rst`); the fix lies in the macro grid and needs a new layout.
 - The dedupe table's changes are simulated, not proved, equal to release 1.0's: the split proof
   (`make formal-dedupe`) closes six of its eight tasks, and the rows and table tasks do not
   finish (Timing equivalence proofs in the models chapter).
+- The block has no spare cells, so any functional change after release changes the base layers.
 - The grade's setup margin is +0.57 ps at SS.
-
-Open in release 1.0 and main, and not failing any check:
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates.
-- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On release 1.0, ten draws, all
-  clean, covered 276 distinct windows (`scripts/drc_window_union.py`, `runs/outline-149.rst`);
-  main's layout was judged on the default draw only. The routing check held nets with the
-  trunk rule to the LEF's spacing, not to the rule's double spacing.
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run. Ten draws on main's layout, all
+  clean, reached 258 of the 366 windows over the L; the 108 never drawn lie mostly along the
+  macro rows. `scripts/drc_window_union.py` counts notch windows that share a nearest tap once,
+  so it gives 265 where the windows number 270 (`runs/drc-windows-rel11.rst`). The routing
+  check held nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
+- Mutant survivors: the default draw's one survivor (an MBIST read enable stuck at 1) cannot
+  show at the ports. On seeds 3 and 17, one survivor in the demand queue's head search is not
+  traced to the ports, and the others are argued equivalent, not proved
+  (`runs/mutants-seeds-1.1.rst`).
+- The reference model works at page level without time, so the expected outcomes of the victim,
+  mark and scrub cases come from the specification's rules, not from the model.
 - The review table gives the full-load limit of the dedupe filter (DR-14): with more than 64
   pages missing at once, repeats can still mark sets.
 - A set whose mark finds both entries of the list of marks taken is not released by its page's
   completion and drops candidates until the mark times out, as the specification states.
-- The block has no spare cells, so any functional change after release changes the base layers.
-- Mutants of release 1.0 on further draws: seed 3 met both bars, seed 17 caught 25 of 30
-  (`runs/mutants-seeds.rst`). Main's RTL was drawn on the default seed only.
 
 ## Using the repository
 
