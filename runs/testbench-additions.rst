@@ -42,8 +42,10 @@ choice is predicted by a function in the testbench that follows Victim choice st
        ``queue_slot_passes``, ``long_epoch_scrub``, ``directed_second_mark``,
        ``directed_release_busy_port``, ``directed_filter_completion``, ``predicted_victim``,
        ``victim_case``, ``directed_victim_classes``, ``directed_scrub_epochs`` and
-       ``directed_distance_floor``. Calls to them are added after the existing steps of the
-       dedupe, resets, feedback and directed runs, as listed below.
+       ``directed_distance_floor``. New sequences are called after the existing steps of the
+       resets, feedback and directed runs. The order check and the balance sit between existing
+       steps of the dedupe and resets runs, as listed below, and add no stimulus but register
+       reads.
 
 New checks and sequences
 ------------------------
