@@ -1,7 +1,7 @@
 # Static IR drop in MBIST
 
 set supply_volts 0.63
-set limit_pct 3.0
+set limit_pct 1.5
 set macro_master fakeregfile_128x64
 set macro_floor_watts 2.0e-3
 set bench_scope ir_mbist_tb/dut
@@ -118,9 +118,12 @@ report_power
 
 # Count each macro at no less than the floor
 # The SRAM view is abstract, so a macro counts at the larger of its Liberty power over the
-# window and the floor for both ports active.
+# window and the floor for both ports active. The grid analysis draws every instance's Liberty
+# power itself and adds a power set on an instance to it, so a macro is given only what its
+# Liberty power lacks of the floor. Setting the whole figure counted each macro twice.
 set macros 0
 set macro_total 0.0
+set counted_watts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
@@ -128,7 +131,11 @@ foreach inst [$block getInsts] {
   set cell [get_cells [$inst getName]]
   set liberty_watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
   set counted [expr {max($liberty_watts, $macro_floor_watts)}]
-  set_pdnsim_inst_power -inst [$inst getName] -power $counted
+  set added [expr {$counted - $liberty_watts}]
+  if {$added > 0} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $added
+  }
+  dict set counted_watts [$inst getName] $counted
   puts [format "ir_mbist: %-40s Liberty %.3f mW, counted %.3f mW" [get_full_name $cell] \
     [expr {$liberty_watts * 1e3}] [expr {$counted * 1e3}]]
   incr macros
@@ -138,6 +145,22 @@ if {$macros == 0} {
   fail_now "no $macro_master in the database"
 }
 puts [format "ir_mbist: %d macros counted at %.2f mW together" $macros [expr {$macro_total * 1e3}]]
+
+# Give cells without Liberty power (taps, fill) a negligible one
+# The analysis writes its network only when every supply pin has a current.
+set physical 0
+set has_liberty {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $has_liberty [$master getName]]} {
+    dict set has_liberty [$master getName] [expr {[$master isBlock] || [llength [get_lib_cells -quiet [$master getName]]] > 0}]
+  }
+  if {![dict get $has_liberty [$master getName]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 1e-15
+    incr physical
+  }
+}
+puts "ir_mbist: $physical cells without Liberty power given 1e-15 W"
 
 # Analyze each rail
 set sources {}
@@ -154,6 +177,40 @@ foreach {net level} [list VDD $supply_volts VSS 0.0] {
   if {![file exists $voltages]} {
     fail_now "no voltage file for $net"
   }
+
+  # Read back each macro's current from the analysis's own network
+  # The sink at a macro's supply pin must carry its counted power, within 1%.
+  set deck $build/$net.sp
+  file delete -force $deck
+  write_pg_spice -net $net {*}$sources $deck
+  if {![file exists $deck]} {
+    fail_now "no network written for $net"
+  }
+  set handle [open $deck]
+  set sink ""
+  set checked 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\* Sink for (.*)/[A-Z]+$} $line -> sink]} {
+      continue
+    }
+    if {$sink ne "" && [dict exists $counted_watts $sink]} {
+      if {![regexp {^I\S+ \S+ 0 DC (\S+)$} $line -> amperes]} {
+        fail_now "$deck: sink of $sink not understood: $line"
+      }
+      set expected [expr {[dict get $counted_watts $sink] / $supply_volts}]
+      if {abs($amperes - $expected) > 0.01 * $expected} {
+        fail_now [format "%s draws %.3f mA in the analysis, counted %.3f mA" $sink \
+          [expr {$amperes * 1e3}] [expr {$expected * 1e3}]]
+      }
+      incr checked
+    }
+    set sink ""
+  }
+  close $handle
+  if {$checked != $macros} {
+    fail_now "$deck: $checked of $macros macro sinks found"
+  }
+  puts "ir_mbist: $net sinks of all $macros macros carry their counted current"
   set handle [open $voltages]
   gets $handle header
   set worst 0.0
