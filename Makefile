@@ -44,10 +44,11 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_950
 
-# constraints and taps on the globally placed database
-signoff-early: $(BUILD)/flow/global.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/global.odb --out $(BUILD)/signoff/early
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/global.odb --out $(BUILD)/signoff/early_950
+# constraints and taps on the placed database
+# The placement stage ties the spare cells, so before it a spare flip-flop's D is open.
+signoff-early: $(BUILD)/flow/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early_950
 
 ci: grades-check formal signoff-function flow-ci signoff-early
 

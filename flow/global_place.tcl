@@ -1,7 +1,7 @@
 # Buea-PFE global placement and scan stitch
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-load_stage scan
+load_stage spares
 read_mode_constraints func
 set_parasitics_model
 foreach pattern $dont_use_cells {

@@ -16,6 +16,9 @@ foreach {tie_cell tie_port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
   repair_tie_fanout -separation 0.5 $tie_lib/$tie_cell/$tie_port
 }
 
+# Tie the spare cells to their groups' pairs
+source $::env(FLOW_SCRIPTS)/spare_ties.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -185,3 +185,34 @@ foreach bit [lsort -integer [dict keys $macros]] {
 }
 close $handle
 puts "bist macros: 20 numbered, saved $handoff/buea_pfe_bist.txt"
+
+# List the spare cells with their groups and places
+# A group is the cells whose names share spare_NN_, and its ties drive the nets spare_NN_high
+# and spare_NN_low.
+set spares {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_} $name -> group]} {
+    continue
+  }
+  if {![$inst isFixed]} {
+    error "spare cell $name is not fixed in place"
+  }
+  set box [$inst getBBox]
+  lappend spares [list $group $name [[$inst getMaster] getName] \
+    [format %.3f [expr {double([$box xMin]) / $dbu}]] [format %.3f [expr {double([$box yMin]) / $dbu}]] \
+    [$inst getOrient]]
+}
+if {[llength $spares] == 0} {
+  error "no spare cell in the database"
+}
+set handle [open $handoff/buea_pfe_spares.txt w]
+puts $handle "# Buea-PFE spare cells by group, from $source_label by flow/views_netlist.tcl"
+puts $handle "# Inputs are tied to the group's TIEHI (net spare_NN_high) or TIELO (spare_NN_low), outputs are open,"
+puts $handle "# and each flip-flop's CLK is on a leaf of the clk tree."
+puts $handle "# group, instance, cell, x, y (um, lower left), orientation"
+foreach spare [lsort -index 1 $spares] {
+  puts $handle [format "%s %-26s %-22s %8s %8s %s" {*}$spare]
+}
+close $handle
+puts "spare cells: [llength $spares] in [llength [lsort -unique [lmap spare $spares {lindex $spare 0}]]] groups, saved $handoff/buea_pfe_spares.txt"

@@ -59,13 +59,14 @@ define flow_stage
 	  echo "flow: $(1)$(3) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$(1)$(3).log
 endef
 
-.PHONY: synth floorplan pdn scan global place checks-placed flow-ci flow-clean FORCE
+.PHONY: synth floorplan pdn scan spares global place checks-placed flow-ci flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
+spares: $(FLOW_DIR)/spares.odb
 global: $(FLOW_DIR)/global.odb
 place: $(FLOW_DIR)/placed.odb
 
@@ -81,11 +82,14 @@ $(FLOW_DIR)/hash/pdn.sha: FORCE
 $(FLOW_DIR)/hash/scan.sha: FORCE
 	$(call flow_hash,flow/scan.tcl $(FLOW_TCL),)
 
+$(FLOW_DIR)/hash/spares.sha: FORCE
+	$(call flow_hash,flow/spares.tcl $(FLOW_TCL),)
+
 $(FLOW_DIR)/hash/global.sha: FORCE
 	$(call flow_hash,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(FLOW_SDC_FUNC),$(FLOW_PLACE_DENSITY))
 
 $(FLOW_DIR)/hash/place.sha: FORCE
-	$(call flow_hash,flow/place.tcl flow/report_timing.tcl $(FLOW_TCL) $(FLOW_SDC_FUNC) $(FLOW_SDC_MBIST),$(FLOW_SIGNAL_LAYERS) $(FLOW_CLOCK_LAYERS))
+	$(call flow_hash,flow/place.tcl flow/spare_ties.tcl flow/report_timing.tcl $(FLOW_TCL) $(FLOW_SDC_FUNC) $(FLOW_SDC_MBIST),$(FLOW_SIGNAL_LAYERS) $(FLOW_CLOCK_LAYERS))
 
 # Synthesize with ORFS
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -110,7 +114,12 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/hash/pdn.sha
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/hash/scan.sha
 	$(call flow_stage,scan)
 
-$(FLOW_DIR)/global.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/hash/global.sha
+# Spare cell groups, after the scan swap and before placement
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/hash/spares.sha
+	$(call flow_stage,spares)
+	@grep -h "^spare groups" $(FLOW_DIR)/logs/spares.log
+
+$(FLOW_DIR)/global.odb: $(FLOW_DIR)/spares.odb $(FLOW_DIR)/hash/global.sha
 	$(call flow_stage,global_place)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/global.odb $(FLOW_DIR)/hash/place.sha
@@ -123,12 +132,13 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/global.odb $(FLOW_DIR)/hash/place.sha
 checks-placed: $(FLOW_DIR)/placed.odb
 	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/placed.odb $(FLOW_OPENROAD) scripts/check_placed.tcl
 
-# What CI runs: the flow through global placement, the constraint checks in each mode and the
-# floorplan and scan checks
-flow-ci: $(FLOW_DIR)/global.odb
-	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/global.odb CHECK_MODE=func $(FLOW_OPENROAD) scripts/check_setup.tcl
-	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/global.odb CHECK_MODE=mbist $(FLOW_OPENROAD) scripts/check_setup.tcl
-	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/global.odb $(FLOW_OPENROAD) scripts/check_placed.tcl
+# What CI runs: the flow through placement, the constraint checks in each mode and the
+# floorplan, scan and spare checks
+# The checks read the placed database, because the spare cells are tied only in that stage.
+flow-ci: $(FLOW_DIR)/placed.odb
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/placed.odb CHECK_MODE=func $(FLOW_OPENROAD) scripts/check_setup.tcl
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/placed.odb CHECK_MODE=mbist $(FLOW_OPENROAD) scripts/check_setup.tcl
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/placed.odb $(FLOW_OPENROAD) scripts/check_placed.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/logs $(FLOW_DIR)/reports

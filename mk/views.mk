@@ -21,7 +21,7 @@ views_inputs := $(VIEWS_DATABASE) $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.
 views_missing := $(filter-out $(wildcard $(VIEWS_DATABASE) $(BACKEND_DIR)/final.gds),$(VIEWS_DATABASE) $(BACKEND_DIR)/final.gds)
 
 views_copies := $(VIEWS_DIR)/buea_pfe.gds $(VIEWS_DIR)/buea_pfe.slow.spef $(VIEWS_DIR)/buea_pfe.fast.spef
-views_netlist := $(addprefix $(VIEWS_DIR)/,buea_pfe.v buea_pfe.pg.v buea_pfe_scan.txt buea_pfe_bist.txt)
+views_netlist := $(addprefix $(VIEWS_DIR)/,buea_pfe.v buea_pfe.pg.v buea_pfe_scan.txt buea_pfe_bist.txt buea_pfe_spares.txt)
 views_abstract := $(addprefix $(VIEWS_DIR)/,buea_pfe.lef buea_pfe_pins.txt)
 views_liberty := $(foreach corner,$(views_corners),$(VIEWS_DIR)/buea_pfe_$(corner).lib)
 # Shift runs on scan_clk from the same files at both grades, so one file a corner serves both.
@@ -41,7 +41,7 @@ define views_stage
 	  $(VIEWS_ENV) $(2) openroad -no_init -threads $(VIEWS_THREADS) -exit flow/$(1).tcl > $(VIEWS_DIR)/logs/$(1)$(3).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1)$(3).log; exit 1; }; \
 	  echo "views: $(1)$(3) took $$(( $$(date +%s) - start )) s"
-	@grep -hE "^(outline|abstract|pins|scan chains|bist macros|reference|clock arrival|clock network|saved|[a-z]+ corner:)" \
+	@grep -hE "^(outline|abstract|pins|scan chains|bist macros|spare cells|reference|clock arrival|clock network|saved|[a-z]+ corner:)" \
 	  $(VIEWS_DIR)/logs/$(1)$(3).log || true
 endef
 

@@ -509,6 +509,96 @@ check chains {
       $chain_count $shortest $longest $spread $chain_spread_limit $scan_flops [lrange $problems 0 4]]
 }
 
+# Spare cell groups: contents, places, ties and clocks
+# Each group keeps its cells as the spare stage placed them, every input on the group's own tie
+# pair or, for a flip-flop's CLK, on the clock tree, and every output open. The figure is the
+# largest distance from a standard cell to the nearest group's centre.
+set spare_contents {AO21x1 1 BUFx2 2 DFFHQNx1 2 INVx2 2 NAND2x1 1 NAND3x1 1 NOR2x1 1 NOR3x1 1 OA21x2 1 TIEHIx1 1 TIELOx1 1 XOR2x1 1}
+check spares {
+  set problems {}
+  set groups {}
+  set clock_port_net [[$block findBTerm clk] getNet]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict lappend groups $group $inst
+    if {![$inst isFixed]} {
+      lappend problems "[$inst getName] is not fixed"
+    }
+    if {![string match DFF* $master] && ![$inst isDoNotTouch]} {
+      lappend problems "[$inst getName] is not kept from repair"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && ![string match TIE* $master]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend problems "[$inst getName]/$pin drives a load"
+        }
+      } elseif {$pin eq "CLK"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$net ne $clock_port_net && ($driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [$net getSigType] ne "CLOCK")} {
+          lappend problems "[$inst getName]/CLK is not on the clk tree"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![regexp "^spare_${group}_(high|low)\$" [$net getName]]} {
+          lappend problems "[$inst getName]/$pin is not on its group's tie"
+        }
+      }
+    }
+  }
+  set cells 0
+  set area 0.0
+  set centres {}
+  dict for {group insts} $groups {
+    set found {}
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} kind
+      dict incr found $kind
+      set box [$inst getBBox]
+      set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {![string match TIE* $kind]} {
+        incr cells
+      }
+    }
+    if {[lsort -stride 2 [dict get [dict create {*}$found]]] ne [lsort -stride 2 $spare_contents]} {
+      lappend problems "group $group holds [lsort -stride 2 $found]"
+    }
+    lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+  }
+  if {[dict size $groups] == 0} {
+    lappend problems "no spare group"
+  }
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    foreach centre $centres {
+      lassign $centre gx gy
+      set nearest [expr {min($nearest, hypot($cx - $gx, $cy - $gy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  result spares [expr {[llength $problems] == 0}] \
+    [format "%d groups, %d spare cells and %d ties in %.1f um2, farthest cell %.1f um from a group %s" \
+      [dict size $groups] $cells [expr {2 * [dict size $groups]}] $area [microns $farthest] [lrange $problems 0 4]]
+}
+
 if {$failures > 0} {
   puts "checks: $failures failed"
   exit 1

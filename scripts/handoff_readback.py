@@ -28,7 +28,8 @@ def sdc_name(prefix, mode, view):
 
 SDC_FILES = sorted({sdc_name(prefix, mode, view) for _, prefix in GRADES for mode in MODES for view in LIBERTY_CORNERS})
 VIEWS = ["buea_pfe.gds", "buea_pfe.v", "buea_pfe.pg.v", "buea_pfe.slow.spef", "buea_pfe.fast.spef",
-         "buea_pfe.lef", "buea_pfe_pins.txt", "buea_pfe_scan.txt", "buea_pfe_bist.txt", "buea_pfe_clock.txt"] \
+         "buea_pfe.lef", "buea_pfe_pins.txt", "buea_pfe_scan.txt", "buea_pfe_bist.txt", "buea_pfe_spares.txt",
+         "buea_pfe_clock.txt"] \
     + [f"buea_pfe_{corner}.lib" for corner in LIBERTY_CORNERS] + SDC_FILES
 
 failures = []

@@ -12,11 +12,13 @@ CELL_BOUNDARY = (100, 0)
 DIE_AREA = (235, 0)
 
 MACRO_CELL = "fakeregfile_128x64"
+SPARE_NAME = re.compile(r"spare_(\d+)_")
+SPARE_MARK_UM = 3.0
 INSTANCE_NAME_PROPERTY = 1
 
 # Overlay layers, clear of the platform's numbers
-DIE_FILL, CELL_AREA, NOTCH, TAG_FILL, STAT_FILL, DEDUPE_FILL, MACRO_FRAME, DIE_FRAME, LABELS = \
-    range(1001, 1010)
+DIE_FILL, CELL_AREA, NOTCH, TAG_FILL, STAT_FILL, DEDUPE_FILL, MACRO_FRAME, DIE_FRAME, LABELS, SPARES = \
+    range(1001, 1011)
 
 IMAGE_WIDTH = 1100
 MARGIN_UM = 4.0
@@ -110,6 +112,16 @@ def main():
         sys.exit(f"layout_picture: no {MACRO_CELL} instance in {gds}")
     print(f"layout_picture: {len(macros)} macros, notch {notch.bbox()}")
 
+    # Spare groups by instance name
+    spare_groups = {}
+    for instance in top.each_inst():
+        name = instance.property(INSTANCE_NAME_PROPERTY)
+        match = SPARE_NAME.match(name or "")
+        if match:
+            box = instance.bbox()
+            spare_groups[match.group(1)] = spare_groups.get(match.group(1), db.Box()) + box
+    print(f"layout_picture: {len(spare_groups)} spare groups")
+
     # Keep the signal routing only
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -134,6 +146,10 @@ def main():
         shapes(MACRO_FRAME).insert(box)
         add_text(shapes(LABELS), label, box.center(), round(LABEL_UM * um), pixel, vertical=True)
     add_text(shapes(LABELS), "notch", notch.bbox().center(), round(NOTCH_LABEL_UM * um), pixel)
+    half = round(SPARE_MARK_UM * um / 2)
+    for box in spare_groups.values():
+        centre = box.center()
+        shapes(SPARES).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # Set colours, bottom layer first
     # Routing is drawn in a 50% stipple of a pale grey, so the shading below shows through it.
@@ -148,6 +164,7 @@ def main():
     add_layer(view, DEDUPE_FILL, 0xf7e0c6)
     add_layer(view, MACRO_FRAME, 0x2b3a4a, pattern=1, width=2)
     add_layer(view, DIE_FRAME, 0x222222, pattern=1, width=2)
+    add_layer(view, SPARES, 0xc0392b)
     add_layer(view, LABELS, 0x111111)
 
     view.set_config("background-color", "#ffffff")
