@@ -90,7 +90,7 @@ $(BACKEND_DIR)/hash/finish.sha: FORCE
 	$(call flow_hash,flow/finish.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings))
 
 $(BACKEND_DIR)/hash/eco.sha: FORCE
-	$(call flow_hash,flow/eco.tcl flow/eco_timing.tcl flow/eco_report.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS))
+	$(call flow_hash,flow/eco.tcl flow/eco_timing.tcl flow/eco_report.tcl $(FLOW_TCL) $(backend_sdc),$(backend_settings) $(BACKEND_ECO_CLOCK_SLEW_PS) $(BACKEND_ECO_HOLD_MARGIN_PS) $(BACKEND_ECO_PASSES))
 
 # Clock tree and setup repair, then hold one mode and corner a session
 # The last pass, at the slow corner, shows what the hold buffers cost setup.
@@ -110,10 +110,13 @@ $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/hash/finish.s
 	$(call backend_stage,finish,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/routed)
 
 # Timing ECO on the routed database, one pass a session: clock-pin slew at the typical corner,
-# setup, slew and capacitance at the slow, then hold at the fast in the functional and shift
-# modes (MBIST's hold paths are the functional ones). Each pass reads the parasitics extracted
-# after the last change, and a clean pass leaves the database as it is.
+# setup, slew and capacitance at the slow, twice, then hold at the fast in the functional and
+# shift modes (MBIST's hold paths are the functional ones). Each pass reads the parasitics
+# extracted after the last change, and a clean pass leaves the database as it is. The second
+# slow pass repairs what the first one's buffers and resized drivers broke once routed: on the
+# layout with spare cells, 6 pins on two nets ended at 320 to 330 ps against the 320 ps limit.
 # Clock-pin slew target, 3 ps below the specification's 60 ps; hold margin for flat timing at the chip
+BACKEND_ECO_PASSES := clock setup setup_again hold_func hold_shift
 BACKEND_ECO_CLOCK_SLEW_PS := 57
 BACKEND_ECO_HOLD_MARGIN_PS := 5
 backend_eco_env = ECO_CLOCK_SLEW_PS=$(BACKEND_ECO_CLOCK_SLEW_PS) ECO_HOLD_MARGIN_PS=$(BACKEND_ECO_HOLD_MARGIN_PS)
@@ -122,7 +125,8 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/routed.odb $(BACKEND_DIR)/hash/eco.sha
 	@mkdir -p $(BACKEND_DIR)/eco
 	$(call backend_eco,BACKEND_INPUT=$< BACKEND_OUTPUT=$(BACKEND_DIR)/eco/clock ECO_CORNER=typical ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/routed.slow.spef,_clock)
 	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/clock.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/setup ECO_CORNER=slow ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/clock.slow.spef,_setup)
-	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.fast.spef,_hold_func)
+	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/setup.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/setup_again ECO_CORNER=slow ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup.slow.spef,_setup_again)
+	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/setup_again.odb BACKEND_OUTPUT=$(BACKEND_DIR)/eco/hold ECO_CORNER=fast ECO_MODE=func ECO_SPEF=$(BACKEND_DIR)/eco/setup_again.fast.spef,_hold_func)
 	$(call backend_eco,BACKEND_INPUT=$(BACKEND_DIR)/eco/hold.odb BACKEND_OUTPUT=$(BACKEND_DIR)/final ECO_CORNER=fast ECO_MODE=shift ECO_SPEF=$(BACKEND_DIR)/eco/hold.fast.spef,_hold_shift)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
