@@ -137,6 +137,50 @@ if {$corner eq "typical"} {
   # timed on estimated wires, and in run R3 two pins routed to 322 ps against the 320 ps limit.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+
+  # Upsize the drivers of routed nets whose loads still break the slew limit
+  # repair_design has only estimated wires in this session, so a net that routed over the limit
+  # can stay there (on the layout with spare cells, a BUFx5 with 27 loads at 320.9 ps). A buffer
+  # or inverter two sizes up mends it without new cells. Nets changed above are timed on stale
+  # parasitics, and the next pass reads them afresh.
+  set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set upsized {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getFirstOutput] eq "NULL"} {
+      puts "slew over the limit at $pin_name, on a net without a cell driver, left to the next pass"
+      continue
+    }
+    set driver_inst [[$db_net getFirstOutput] getInst]
+    if {[dict exists $upsized [$driver_inst getName]]} {
+      continue
+    }
+    set master_name [[$driver_inst getMaster] getName]
+    if {![regexp {^((BUF|INV)x\w+)_ASAP7_75t_(\w+)$} $master_name -> size kind vt]} {
+      puts "slew over the limit at $pin_name, driven by $master_name, left to the next pass"
+      continue
+    }
+    set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0} {
+      continue
+    }
+    set larger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+    $driver_inst swapMaster [[ord::get_db] findMaster ${larger}_ASAP7_75t_$vt]
+    dict set upsized [$driver_inst getName] 1
+    puts "slew over the limit at $pin_name: [$driver_inst getName] $master_name to ${larger}_ASAP7_75t_$vt"
+  }
 } else {
   repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_guard_ps}] -max_buffer_percent 5
 }
