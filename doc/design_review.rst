@@ -256,8 +256,10 @@ and at mode changes when one layout is signed off at two periods.
      - Sign-off ``ir`` of ``buea_pfe_950`` (run G2: 1.06% in func); own MBIST IR check at
        1.052 ns (run G2: 2.52% on ``VDD``, which leaves the chip 3.0 mV, too little). On the same
        database, no grouping can leave more than 5.4 mV, since one macro alone reads 2.15%
-       (``runs/mbist-ir-groups.rst``), so the grouping stays and the share stays open;
-       integration notes
+       (``runs/mbist-ir-groups.rst``). Both figures counted every macro twice, and the macro
+       grid sent one macro's current sideways on M6 (``runs/register-file-supply.rst``). With
+       the check corrected and the new grid, run REL13 reads 1.10% on ``VSS`` at 1.052 ns, which
+       leaves the chip 11.9 mV; integration notes
    * - DR-19
      - ``FILL_TIMEOUT`` counts cycles. Its reset value covers 154 us at 850 MHz but 137.8 us
        at 950 MHz, so a back end whose fills take 145 us meets the document yet sees its page
@@ -310,3 +312,59 @@ The budget reasons that the product's constraints gave as shares of the 850 MHz 
 (``axi_clk_phase`` 45%, the BIST and scan pins half a cycle) are now stated in ps, which hold
 at both grades, and a stale note in the constraints chapter about a ``clk`` register driving the
 AXI handshake outputs was replaced by what the RTL does.
+
+Spare cells and the register file supply
+========================================
+
+The plan for the layout after release 1.1 (spare cells, and the supply of the register files
+in MBIST) was reviewed once in the same way. No further serious fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Spare flip-flops of the scan kind, or plain ones placed before the scan swap, are
+       stitched into the 12 chains. Their clocks are tied, so no bit passes them and the scan
+       shift simulation fails. If the stitch skips them, the chain checks count more scan
+       flops than they trace and fail in CI.
+     - serious
+     - Spare flip-flops are plain ``DFFHQNx1`` cells, added by the spare stage after the scan
+       swap, so the stitch and the chain checks, which take only SDFH cells, never see them.
+     - Own scan shift simulation through every chain on the final database, and the placed
+       check's chains in CI (12 chains of 903 to 904 flops, 10,841 scan flops, run REL13)
+   * - DR-24
+     - A spare flip-flop whose clock pin is tied is an unclocked register. The flow's setup
+       check in CI and sign-off's ``constrained`` fail on it, and no sign-off setting lists
+       such a register.
+     - serious
+     - Each spare flip-flop's CLK is connected to ``clk`` before the tree is built, so the
+       tree builder takes it as a sink of its nearest leaf cluster and balances it. Its D is
+       tied in the placement stage, and CI's setup check and early sign-off read the placed
+       database, where no spare input is open.
+     - CI's setup check and ``signoff --early`` on the placed database (0 unconstrained
+       endpoints); sign-off ``constrained`` and ``clocks`` (run REL13)
+   * - DR-25
+     - "1% of the standard-cell area" read as the region is 280 um2, and the flow's tie repair
+       gives each tied input its own tie cell (about 85% more). REL12 uses 17,767 um2 of a
+       limit of 53.8% (18,091.8 um2), so the layout would reach 54.4% of the fixed outline.
+       The tie repair would also replace the groups' ties with cells that are neither fixed
+       nor named as spares.
+     - serious
+     - About 1% of the cell count: 62 groups of 13 cells (806), 111.2 um2 with their ties.
+       Each group shares one TIEHI and one TIELO, which replace a decap that held their place
+       once the tie repair has run.
+     - Own utilization check at placement (52.2%) and on the final database (53.1%, run
+       REL13); the placed check's spare groups
+   * - DR-26
+     - A stack from each macro to M9 cannot be built. The ``VDD`` M9 pins lie 20 um apart, so
+       half of the stream macros (8.36 um wide) have none above them, and extra M9 metal
+       would change the abstract and the chip's strap grid.
+     - minor
+     - The stack ends on M8, whose straps cross every macro. No M8 or M9 metal is added.
+     - ``runs/register-file-supply.rst``; abstract unchanged (read-back, run REL13)

@@ -7,10 +7,10 @@ controller in its notch and the flash back end to its west. These notes give wha
 to place it, connect its clock, reset and power, close timing at its ports, and use its scan
 chains and memory BIST. Ports and registers are specified in the Buea-PFE interface document.
 
-Every figure below was measured on the final database of run R3 (``build/r3/backend/final.odb``),
-which sign-off passed. Release 1.0 rebuilt that database from a clean clone with the same
-netlist, the same layout apart from its dates and the same sign-off figures, so the figures hold
-for its views too. A later run moves the figures, so take them from its own views.
+Figures below were measured on the final database of run R3 (``build/r3/backend/final.odb``),
+which sign-off passed, except where a section names run REL13, the layout of release 1.2. The
+outline, pins and abstract did not change between them, and the power, spare cell and MBIST
+figures are REL13's. A later run moves the figures, so take them from its own views.
 
 Hand-off views
 ==============
@@ -54,6 +54,8 @@ back. The read-back is described under Timing.
      - The 12 scan chains traced from the final netlist
    * - ``buea_pfe_bist.txt``
      - The 20 macros by ``BIST_RESULT`` bit, with instance, placed box and orientation
+   * - ``buea_pfe_spares.txt``
+     - The spare cells by group, with instance, cell, lower-left corner and orientation
    * - ``buea_pfe_clock.txt``
      - Clock arrival at the registers and macros at each corner
 
@@ -148,19 +150,48 @@ straps stop short of the outline and of the notch. Place the block so that its o
 falls on your strap grid with these offsets.
 
 The static IR drop that sign-off measures is fed at the block's M9 pins and covers the block's
-grid from those pins down to the cells. In run R3 it was 0.95% (6.66 mV) in func, and the
-block's own MBIST check read 2.27% (14.29 mV) on ``VDD`` and 1.46% (9.18 mV) on ``VSS``. The
-drop in your grid and bumps down to the M9 pins adds to these, and the sum must stay within
-the specification's 3% (18.9 mV) per rail. Your share is therefore 3% less the block's figure
-in the same mode, that is 2.0% in func and 0.7% (4.6 mV) in MBIST with run R3's figures. The
-macro power behind these figures rests on the abstract SRAM view and is an estimate.
+grid from those pins down to the cells. The drop in your grid and bumps down to the M9 pins adds
+to it, and the sum must stay within the specification's 3% (18.9 mV) per rail. Your share in
+each mode is therefore 3% less the block's figure in that mode. The figures below are from the
+final database of run REL13 (release 1.2):
 
-Both drops rise with the clock. Take your share from the 950 MHz grade's figures, which then
-hold for both grades. On the layout of run G2 at 1.052 ns, sign-off read 1.06% (7.41 mV) in
-func and the MBIST check 2.52% (15.86 mV) on ``VDD`` and 1.62% (10.19 mV) on ``VSS``, which
-leaves you 1.9% in func and 0.48% (3.0 mV) in MBIST. The MBIST figure is set by the statistics macro at the east end of the lower arm, whose own current
-alone gives 2.15% (13.54 mV) there, so running MBIST in more groups would raise your share to
-5.4 mV at most and was not done. Plan your grid for 3.0 mV of drop in MBIST.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - mode, clock
+     - block's drop
+     - measured by
+     - your share
+   * - func, 850 MHz
+     - 0.93% (6.52 mV at 0.7 V)
+     - sign-off ``ir``, TT
+     - 2.07%
+   * - func, 950 MHz
+     - 1.04% (7.28 mV at 0.7 V)
+     - sign-off ``ir``, TT
+     - 1.96%
+   * - MBIST, 850 MHz
+     - 0.67% on ``VDD``, 0.99% (6.26 mV) on ``VSS``
+     - own MBIST check, SS
+     - 2.01% (12.6 mV)
+   * - MBIST, 950 MHz
+     - 0.75% on ``VDD``, 1.10% (6.96 mV) on ``VSS``
+     - own MBIST check, SS
+     - 1.90% (11.9 mV)
+   * - shift, 100 MHz
+     - not analysed
+     - 
+     - 
+
+Take your share from the 950 MHz rows, which then hold at both grades, since the drops rise
+with the clock. MBIST is the mode that leaves you least, on ``VSS`` at the tag macro of way 0
+in the upper arm. Plan your grid for 1.9% (11.9 mV) of drop in MBIST and 1.96% in func. The
+register file grid of release 1.2 stacks every macro's supply to the M8 straps, and the block's
+own MBIST check now counts each macro once, which together turned release 1.1's 3.0 mV share in
+MBIST into the figure above (``runs/register-file-supply.rst``). Shift was not analysed. It runs at 100 MHz, a
+ninth of the product's clock, so its current is estimated, not measured, to lie well below
+func's. The macro power behind every figure rests on the abstract SRAM view and is an estimate.
 
 Clock
 =====
@@ -456,6 +487,25 @@ without parasitics. For run R3's final database, with the view scripts of commit
 
 The largest difference is 0.2 ps (hold in shift at SS). With the fast corner's ``func`` file
 replaced by the slow corner's, the check fails (the probe is in the run record).
+
+Spare cells
+===========
+
+The block carries 62 groups of spare cells, about 19 um apart over its standard-cell area, so
+that a functional change found after release can be made on the metal layers alone. Each group
+holds two ``INVx2``, two ``BUFx2``, ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``,
+``AO21x1``, ``OA21x2``, ``XOR2x1`` and two ``DFFHQNx1``, with one ``TIEHIx1`` and one
+``TIELOx1`` that drive the nets ``spare_NN_high`` and ``spare_NN_low``. NOR and OR-AND inputs
+are tied high and every other input low, outputs are open, and each flip-flop's CLK is on a
+leaf of the ``clk`` tree, balanced with the registers. The cells are fixed and named
+``spare_NN_...`` by group, and ``buea_pfe_spares.txt`` lists them with their places.
+
+To make a change in metal, pick cells of the nearest group, take the inputs that you need off
+the tie nets, wire them and the outputs to the changed logic, and route only those nets. No cell
+moves, so the base layers stay as released. A spare flip-flop needs only its D and QN wired. A
+change that needs more than a group holds can draw on the neighbouring groups, and no standard
+cell lies more than 48.4 um from a group's centre. The spare flip-flops are not on the scan
+chains, so a register made from one is not tested by scan.
 
 Scan
 ====

@@ -167,6 +167,29 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; no judged DRC marker
      - 12,149.1 routed (52.8%)
      - ``release-1.1.rst``
+   * - S1
+     - a8ab3fc
+     - development build in the main checkout of the layout with spare cells and the register
+       file grid: every stage to GDS; its ECO left 6 slew violations at SS and 14 at FF
+     - +0.35 after the ECO
+     - 0
+     - +5.48 at FF
+     - 0
+     - 0 router violations
+     - not measured
+     - ``layout-rel13.rst``, ``register-file-supply.rst``, ``spare-cells.rst``
+   * - REL13
+     - a8ab3fc
+     - ``make signoff`` from a clean clone with the ECO's second slow pass and driver upsizing:
+       every stage to GDS, views, ``SIGNOFF PASS`` of both grades with ``--release``, own
+       checks passing; databases up to routing equal S1's
+     - +0.36 after the ECO (sign-off: +0.36 at 950 MHz, +124.4 at 850 MHz)
+     - 0
+     - +5.48 at FF
+     - 0
+     - 0 router violations; no judged DRC marker in three draws
+     - 12,231.8 routed (53.1%)
+     - ``release-1.2.rst``, ``layout-rel13.rst``
 
 Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
 
@@ -189,3 +212,7 @@ Other records:
   with a verdict for each survivor.
 - ``drc-windows-rel11.rst``: ten DRC draws on run REL11's layout and the windows that they
   cover.
+- ``register-file-supply.rst``: the cause of the MBIST drop at one macro, in the macro grid and
+  in the own check's counting, and the figures before and after the fix.
+- ``spare-cells.rst``: the spare groups, their area, reach and checks.
+- ``drc-windows-rel13.rst``: DRC draws on run REL13's layout and the windows that they cover.

@@ -161,6 +161,54 @@ gate fall arc has no condition, as the ECO and sign-off do.
 With one corner loaded, hold repair guards setup at that corner only, so the last hold pass runs
 at the slow corner and shows what the hold buffers cost setup.
 
+Register file supply
+--------------------
+
+A register file takes its supply on 44 ``VDD`` and 44 ``VSS`` bars on M4, 0.096 um wide, across
+the macro. The specification's estimate of 2.0 mW with both ports active is 3.17 mA a rail at
+0.63 V, and the register file grid is sized so that the path from the bars up to the M8 straps
+costs about 1 mV at that current, a tenth of the MBIST target of 1.5% (9.45 mV). The via
+resistances are the kit's extraction values, which sign-off applies too, since the technology
+LEF gives none: 11.8 ohm a cut for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Via
+     - Between
+     - Cuts on one macro's ``VDD``
+     - Resistance (ohm)
+   * - V4
+     - the bars and eight M5 straps, 0.12 um at 1.08 um
+     - 660
+     - 0.018
+   * - V5
+     - M5 and seven M6 straps, 0.288 um at the core's 5.4 um
+     - 112
+     - 0.105
+   * - V6
+     - M6 and two M7 straps, 0.544 um at 4.18 um
+     - 392
+     - 0.021
+   * - V7
+     - M7 and the two M8 straps that cross the macro
+     - 588
+     - 0.014
+
+The cuts were counted over the statistics macro of way 4 on the pdn stage's database. They add
+0.16 ohm, or 0.5 mV at 3.17 mA. The rest lies along the straps, mostly on M7 to the M8
+crossings and on M8 to the nearest M9 strap. Solved in the grid analysis's own network, that
+macro alone at 2.712 mW reads 2.66 mV at its supply node, which is 0.62 ohm from the bars to
+the M9 pins. On release 1.1's grid, where no core M7 strap crossed that macro and its current
+ran on M6 to the M7 strap 1.8 um west of it, the same current read 7.16 mV (1.66 ohm).
+
+The M7 pairs take 3.0 um of each macro's 8.36 um width. Few signals cross the macro rows on M7,
+since the rows lie along the north and south edges, and global routing lost 3.2% of its M7
+capacity (582,398 to 563,616 tracks by gcell) with the M7 demand unchanged at 3.3%. M6 keeps the
+core's pitch over the macros, so the lookup paths that run along the arms keep their M6 tracks
+(demand 20.0%, against 20.4%), and global routing ended without overflow (run REL13).
+
 Routing
 -------
 
@@ -251,7 +299,14 @@ its DEF and its netlist ahead of a fresh extraction, and writes that extraction 
 corners. ``make finish`` streams the GDS from the final DEF; sign-off and the own checks judge
 ``final.odb`` and ``final.gds``.
 
-The block has no spare cells, so a functional change to a released database changes the base
-layers: the changed registers' fan-in cones are synthesized again and placed and routed into
-the database. A change on the metal layers alone would need spare gates and flops, inputs
-tied, placed after global placement of the next full build.
+Spare cells
+-----------
+
+The 62 spare groups (Spare cells, in the floorplan section) let a later functional change be
+made on the metal layers alone. Such an ECO takes the inputs that it needs off the group's tie
+nets (``spare_NN_high``, ``spare_NN_low``), connects them to the changed logic and wires each
+output to its loads, so every cell stays where it is and the base layers do not change. A spare
+flip-flop is clocked and balanced by the tree already, so only its D and QN need wiring. The
+hand-off lists each spare cell with its cell, group and place (``handoff/buea_pfe_spares.txt``).
+A standard cell lies at most 48.4 um from the nearest group's centre (run REL13), because the
+groups keep 3 um from the macros and 5 um from the core's edges.

@@ -23,8 +23,8 @@ and ``CHECKS_SYNTH_NETLIST`` to another netlist to check other results. Work fil
        cells left out), nothing in the notch and an obstruction on every layer there, each pin
        on its edge in the order of the floorplan section, the macros on the grid and in the
        core, every supply pin connected, the flow's routing layers, the SLVT share of cells and
-       the 12 chains traced through the netlist. The routed wires' layers are left to sign-off's
-       routing check.
+       the 12 chains traced through the netlist and the spare groups' contents, places, ties
+       and clocks. The routed wires' layers are left to sign-off's routing check.
      - 53% +- 0.8 utilization once routed, SLVT at most 28%, chain lengths within 5%
    * - ``scan_shift_sim.py``, ``check-scan-shift``
      - Shifts a random stream through all 12 chains of the database's netlist in Icarus, with
@@ -51,7 +51,8 @@ and ``CHECKS_SYNTH_NETLIST`` to another netlist to check other results. Work fil
      - Simulates March C- on the database's netlist in Icarus and records 400 cycles of group A
        under test, then estimates power from that activity in the mbist mode's constraints and
        analyzes the static drop on VDD and VSS.
-     - 3% of 0.63 V (18.9 mV) on each rail
+     - 1.5% of 0.63 V (9.45 mV) on each rail, half of the specification's 3%, so that the chip
+       keeps the other half
 
 Collars on a netlist
 --------------------
@@ -85,7 +86,12 @@ IR drop in MBIST
 Power is estimated from the recorded activity with the SS libraries, and the VCD must
 annotate at least 95% of the pins. Because the register file's view is abstract, each of the 20
 macros counts at the larger of its Liberty power over the window and 2.0 mW, the estimate for
-both ports active. The idle group is counted at 2.0 mW as well. The grid is fed at the block's
+both ports active. The idle group is counted at 2.0 mW as well. The grid analysis draws each
+instance's Liberty power itself and adds a power set on an instance to it, so a macro is given
+only what its Liberty power lacks of 2.0 mW. After the analysis of each rail the check writes
+the analysis's network (``write_pg_spice``) and fails unless every macro's sink carries its
+counted current within 1%. Taps and fill, which have no Liberty power, are given 1e-15 W, since
+the network is written only when every supply pin has a current. The grid is fed at the block's
 M9 pins, or at the points in ``CHECKS_IR_SOURCES`` once the chip's feed points are fixed. M8 and
 M9 are given 0.01 ohm/um, since the platform gives them no resistance. The figure is an
 estimate, because it rests on the abstract macro model.

@@ -180,16 +180,25 @@ routed on M2 to M7 only, so M8 and M9 carry nothing but supply straps.
    * - M6
      - 0.288
      - 5.4
-     - Straps across the core
+     - Straps across the core, and over each register file on a grid of its own
    * - M7
      - 0.544
      - 10.8
      - Straps across the core, beside signal routing
+   * - M7
+     - 0.544
+     - 4.18
+     - Two pairs over each register file, from its M6 straps up to the M8 straps
    * - M8, M9
      - 1.6
      - 20
      - The chip's straps, 10 um from the core's lower-left corner (12.16 um from the block
        origin) and every 20 um after it
+
+Over a register file the core's M6 and M7 straps stop at the macro's 0.5 um halo, and the
+register file grid stacks the macro's current from its M4 bars through M5, M6 and M7 to the
+M8 straps, which cross every macro. The sizes are derived under Register file supply in the
+back-end chapter.
 
 The chip places the block on its 20 um strap grid and feeds it on M9. The vias between M6 and
 M7 are set 0.078 um apart and those between M8 and M9 0.114 um apart, because the platform's
@@ -211,6 +220,37 @@ chains whose lengths differ by one flop at most. Chain *i* runs from ``scan_in[i
 ``scan_out[i]``. The tie cell that drives ``scan_out[i]`` in the RTL is removed. The chains are
 described in ``build/flow/scan_chains.txt``, one line a chain followed by one line a flop with
 its position, instance, cell and the polarity of its output relative to ``scan_in``.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` runs after the scan swap and places 62 groups of spare cells, one on each
+point of a 19 um grid over the core that lies at least 3 um from a macro and 5 um from the
+core's edges and the notch. A group fills three rows about 3 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Row
+     - Cells
+   * - 1
+     - two ``DFFHQNx1``, ``XOR2x1``
+   * - 2
+     - two ``INVx2``, two ``BUFx2``, ``NAND2x1``, ``NAND3x1``
+   * - 3
+     - ``NOR2x1``, ``NOR3x1``, ``AO21x1``, ``OA21x2``, the tie pair ``TIEHIx1`` and ``TIELOx1``
+
+Every cell is placed fixed on its row, slid east past any tap, and named
+``spare_NN_CELL_K`` by group, cell and copy (``spare_NN_tiehigh`` and ``spare_NN_tielow`` for
+the ties). The gates and ties are marked do-not-touch, so no repair sizes, buffers or removes
+them. The flip-flops are left unmarked, because the tree builder stops on a marked sink, and
+their CLK is connected to ``clk`` here, so the tree takes each one into its nearest leaf
+cluster. The tie pair's place is held by a ``DECAPx2`` until the placement stage's tie repair
+has run. ``flow/spare_ties.tcl`` then puts the pair there and ties every input of the group to
+it, NOR and OR-AND inputs high and the rest low, with the nets ``spare_NN_high`` and
+``spare_NN_low`` marked too. Outputs are left open. The groups hold 806 cells and 124 ties,
+111.2 um2 in all.
 
 Placement
 ---------
@@ -247,18 +287,21 @@ Each stage is a make target and saves its database in ``build/flow``:
    * - ``scan``
      - ``scan.odb``
      - Scan flop swap
+   * - ``spares``
+     - ``spares.odb``
+     - Spare cell groups, fixed, flip-flops on ``clk``
    * - ``global``
      - ``global.odb``
      - Global placement and chains
    * - ``place``
      - ``placed.odb``
-     - Repair and legal placement, timing reports
+     - Spare ties, repair and legal placement, timing reports
    * - ``checks-placed``
      -
-     - Floorplan and scan checks on ``placed.odb``
+     - Floorplan, scan and spare checks on ``placed.odb``
    * - ``flow-ci``
      -
-     - All of the above, then the constraint and supply checks
+     - All of the above, then the constraint and supply checks on ``placed.odb``
 
 A stage runs again only when the content of its scripts, its settings or the database before
 it changes. Each stage's inputs are hashed into ``build/flow/hash``, and a stamp is rewritten
@@ -305,11 +348,16 @@ Checks
      - 12 chains traced from ``scan_in[i]`` through the SI pins (and any repair buffer) to
        ``scan_out[i]``, every scan flop on one, lengths within 5% and equal to the chain
        description.
+   * - spares
+     - Every group holds its 13 cells and its tie pair, each fixed, gates and ties marked
+       do-not-touch, every input on the group's own tie net (a flip-flop's CLK on ``clk`` or a
+       clock buffer's net), no output driving a load. The line also gives the largest distance
+       from a standard cell to the nearest group's centre.
    * - sdc *mode*
      - The mode's files are read with no warning, so every name in them matches.
    * - constrained *mode*
      - ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or faulty
        generated clock.
 
-``make flow-ci`` runs the flow through global placement and all three scripts on
-``global.odb``. ``make checks-placed`` runs the floorplan and scan checks on ``placed.odb``.
+``make flow-ci`` runs the flow through the placement stage and all three scripts on
+``placed.odb``, since the spare cells are tied only in that stage. ``make checks-placed`` runs the floorplan and scan checks on ``placed.odb``.
