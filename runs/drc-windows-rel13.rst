@@ -29,6 +29,14 @@ sign-off::
      - 2,050 s
      - 0
      - 55,719 in 16 rules
+   * - 3 (``-j 1``)
+     - 4,017 s
+     - 0
+     - 54,964 in 16 rules
+   * - 4 (``-j 1``)
+     - 4,163 s
+     - 0
+     - 55,145 in 17 rules
 
 No draw had a marker that the deck judges, so nothing needed fixing.
 
@@ -49,12 +57,13 @@ On REL13's draws::
   drc_window_union: .../rel13-build/signoff/buea_pfe/drc: 89 of 90 windows placed (89 over the L, 0 in the notch), 89 new, 89 so far
   drc_window_union: .../drc13/seed1/drc: 88 of 90 windows placed (88 over the L, 0 in the notch), 56 new, 145 so far
   drc_window_union: .../drc13/seed2/drc: 89 of 90 windows placed (89 over the L, 0 in the notch), 30 new, 175 so far
-  drc_window_union: 175 of 450 windows (38.9%): 175 of 366 over the L (3 on the notch edge), 0 of 84 in the notch placed by their vias; 4 notch draws without layout, not placed
+  drc_window_union: .../drc13/seed3/drc: 88 of 90 windows placed (88 over the L, 0 in the notch), 27 new, 202 so far
+  drc_window_union: .../drc13/seed4/drc: 90 of 90 windows placed (90 over the L, 0 in the notch), 16 new, 218 so far
+  drc_window_union: 218 of 450 windows (48.4%): 218 of 366 over the L (3 on the notch edge), 0 of 84 in the notch placed by their vias; 6 notch draws without layout, not placed
 
-Three draws reached 175 of the 366 windows over the L (47.8%). The four notch draws hold no
+Five draws reached 218 of the 366 windows over the L (59.6%). The six notch draws hold no
 layout.
 
-Not run: seeds 3 and 4 were started at ``-j 1`` beside the release run and had not ended when
-this record was written, and seeds 5 to 9 were not started, because the release run's sign-off
-took the machine's cores until the end of the session. Ten draws on release 1.1's layout
+Not run: seeds 5 to 9 were not started, because the release run's sign-off took the machine's
+cores until the end of the session. Ten draws on release 1.1's layout
 reached 258 windows over the L (``runs/drc-windows-rel11.rst``).

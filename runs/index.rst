@@ -187,7 +187,7 @@ and taps, without the 5,617.9 um2 of macros.
      - 0
      - +5.48 at FF
      - 0
-     - 0 router violations; no judged DRC marker in three draws
+     - 0 router violations; no judged DRC marker in five draws
      - 12,231.8 routed (53.1%)
      - ``release-1.2.rst``, ``layout-rel13.rst``
 

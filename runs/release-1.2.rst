@@ -84,4 +84,6 @@ spares, 12 chains of 903 to 904 flops), the scan shift of all 12 chains, the fou
 runs, the collars of all 20 macros, the MBIST cycle count and the MBIST IR drop at 1.052 ns
 (``VDD`` 4.73 mV, 0.75%; ``VSS`` 6.96 mV, 1.10%). The same check with the product's
 constraints read 0.67% and 0.99%. In ``make signoff`` itself, the read-back of the views ended in ``READBACK PASS``; its own
-run of the checks had not ended when this record was written.
+run of the same checks had passed the placed check, the scan shift, both four-state runs and
+the collars, and was in the MBIST cycle check, when this record was written; that run's end
+was not seen.

@@ -55,7 +55,7 @@ model and are estimates.
 | scan chains | 12, lengths within 5% | 12 of 903 to 904 flops (0.1%); all 10,841 scan flops shift through | `make own-checks` |
 | power in `func` at the workload | no target | 74.9 mW at TT, of which 48.5 mW in the macros | sign-off `power` |
 | static IR drop | at most 3% per rail; the block keeps to 1.5% in MBIST, half the budget | 0.93% (6.52 mV) in `func`; in MBIST at the grade's clock 0.75% (4.73 mV) on `VDD`, 1.10% (6.96 mV) on `VSS` | sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn, nor in three draws covering 175 of the 366 windows over the L; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/drc-windows-rel13.rst` |
+| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn, nor in five draws covering 218 of the 366 windows over the L; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/drc-windows-rel13.rst` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 71,621 logic cells, 85,794 after synthesis, 10,843 registers; 83,576 placed, 806 of them spare cells in 62 groups | sign-off `size`, `placement` |
@@ -75,8 +75,8 @@ supply in MBIST (review case DR-18), the hand-off views with their read-back for
 the own checks, and releases 1.0, 1.1 and 1.2.
 
 Open, and not failing any check:
-- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL13's layout three draws ran,
-  all with no judged marker, and reached 175 of the 366 windows over the L; the other
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL13's layout five draws ran,
+  all with no judged marker, and reached 218 of the 366 windows over the L; the other
   draws of the ten planned were not run (`runs/drc-windows-rel13.rst`). The routing check held
   nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
 - The grade's setup margin is +0.36 ps at SS.
