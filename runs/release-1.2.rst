@@ -83,7 +83,6 @@ with its own check folder, ended in ``OWN CHECKS PASS``: the placed check (utili
 spares, 12 chains of 903 to 904 flops), the scan shift of all 12 chains, the four-state reset
 runs, the collars of all 20 macros, the MBIST cycle count and the MBIST IR drop at 1.052 ns
 (``VDD`` 4.73 mV, 0.75%; ``VSS`` 6.96 mV, 1.10%). The same check with the product's
-constraints read 0.67% and 0.99%. In ``make signoff`` itself, the read-back of the views ended in ``READBACK PASS``; its own
-run of the same checks had passed the placed check, the scan shift, both four-state runs and
-the collars, and was in the MBIST cycle check, when this record was written; that run's end
-was not seen.
+constraints read 0.67% and 0.99%. In ``make signoff`` itself, the read-back of the views ended in ``READBACK PASS`` and its own
+run of the same checks in ``OWN CHECKS PASS``, and the target ended with ``make signoff: every
+part passed``.
