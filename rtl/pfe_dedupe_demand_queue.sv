@@ -6,7 +6,6 @@ module pfe_dedupe_demand_queue
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   push,
-  input  logic                   push_request,
   input  logic [PAGE_W-1:0]      push_page,
   input  logic [DEDUPE_WAYS-1:0] push_row,
   input  logic [7:0]             merge,
@@ -36,42 +35,33 @@ module pfe_dedupe_demand_queue
   output logic [2:0]             unchecked_index,
   output logic [PAGE_W-1:0]      unchecked_page,
   output logic                   full,
-  output logic [2:0]             tail_index
+  output logic [2:0]             push_index
 );
 
   localparam int DEPTH = 8;
   localparam int WAYS = DEDUPE_WAYS;
 
-  logic [3:0]       head_pointer;
-  logic [3:0]       window_pointer;
-  logic [3:0]       tail_pointer;
-  logic [3:0]       occupied;
+  logic [DEPTH-1:0] entry_older [DEPTH];
   logic [1:0]       entry_age [DEPTH];
   logic [DEPTH-1:0] entry_checked;
   logic [DEPTH-1:0] entry_fresh;
-  logic [DEPTH-1:0] head_mask;
   logic [DEPTH-1:0] unchecked;
-  logic [DEPTH-1:0] unchecked_ahead;
   logic [WAYS-1:0]  entry_row [DEPTH];
+  logic [DEPTH-1:0] free_onehot;
+  logic [DEPTH-1:0] push_onehot;
   logic             head_leaves;
   logic [DEPTH-1:0] rest_valid;
-  logic [DEPTH-1:0] after_onehot;
-  logic [3:0]       after_pointer;
-  logic [DEPTH-1:0] after_mask;
-  logic [DEPTH-1:0] ahead;
   logic [DEPTH-1:0] next_onehot;
   logic [2:0]       next_index;
-  logic [3:0]       next_tail;
 
-  // The window starts where the old head was, holes included, so fullness is counted as before.
-  assign occupied = tail_pointer - window_pointer;
-  assign full = occupied == 4'd8;
-  assign tail_index = tail_pointer[2:0];
+  // A record takes the lowest free slot, and entry_older keeps the order of arrival, so a
+  // record removed from the middle frees its slot at once.
+  assign full = &entry_valid;
 
   // The head is kept in registers and always points at the oldest live record, so the
-  // decisions that read it start from flops. An empty queue keeps the head on the tail.
+  // decisions that read it start from flops. An empty queue keeps the head on the slot that
+  // the next record takes.
   assign head_valid = |(entry_valid & head_onehot);
-  assign head_index = head_pointer[2:0];
 
   always_comb begin
     head_page = '0;
@@ -87,24 +77,31 @@ module pfe_dedupe_demand_queue
   assign head_checking = |(entry_checking & head_onehot);
   assign head_fresh = |(entry_fresh & head_onehot);
 
-  // find the oldest record not yet checked
-  // The search runs cyclically from the head: the first such record in a slot at or above the
-  // head's, else the first one in the slots below it.
+  // choose the slot of an arriving record
+  // An empty queue puts it on the head, and a full one in the slot of the head, which must
+  // leave in the same cycle for the record to be pushed.
   always_comb begin
-    head_mask = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j <= i; j++) begin
-        head_mask[i] = head_mask[i] | head_onehot[j];
+    free_onehot = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_onehot = '0;
+        free_onehot[i] = 1'b1;
       end
     end
-    unchecked = entry_valid & ~entry_checked & ~entry_checking;
-    unchecked_ahead = unchecked & head_mask;
-    unchecked_onehot = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (|unchecked_ahead ? unchecked_ahead[i] : unchecked[i]) begin
-        unchecked_onehot = '0;
-        unchecked_onehot[i] = 1'b1;
+    push_onehot = (!head_valid || full) ? head_onehot : free_onehot;
+    push_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_onehot[i]) begin
+        push_index = push_index | 3'(i);
       end
+    end
+  end
+
+  // find the oldest record not yet checked
+  always_comb begin
+    unchecked = entry_valid & ~entry_checked & ~entry_checking;
+    for (int i = 0; i < DEPTH; i++) begin
+      unchecked_onehot[i] = unchecked[i] && !(|(unchecked & entry_older[i]));
     end
     unchecked_index = '0;
     unchecked_page = '0;
@@ -128,34 +125,20 @@ module pfe_dedupe_demand_queue
   end
 
   // find the head that follows the current one, for the case that the head leaves
-  // A head that stays stays where it is, and an empty queue keeps its head on the tail, so only
-  // a head that leaves moves. The table pops the head whenever it removes it, kills included.
-  // The search for the successor starts from the slot after the head and does not wait for the
-  // pop: it takes the records that stay and the arriving record, which always finds room when
-  // the head leaves (push_request). Records outside the window are never valid, so a cyclic
-  // search finds the oldest one, and when none is left the head goes to the tail.
+  // A head that stays stays where it is, so only a head that leaves moves. The table pops the
+  // head whenever it removes it, kills included. The search does not wait for the pop: it
+  // takes the oldest record that stays, else the slot that an arriving record takes, since a
+  // record always finds room when the head leaves. Without one the queue is empty and the
+  // head waits on that slot.
   assign head_leaves = pop && head_valid;
 
   always_comb begin
     rest_valid = entry_valid & ~kill & ~head_onehot;
-    if (push_request) begin
-      rest_valid[tail_index] = 1'b1;
-    end
-    after_onehot = {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
-    after_pointer = head_pointer + 4'd1;
-    after_mask = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j <= i; j++) begin
-        after_mask[i] = after_mask[i] | after_onehot[j];
-      end
+      next_onehot[i] = rest_valid[i] && !(|(rest_valid & entry_older[i]));
     end
-    ahead = rest_valid & after_mask;
-    next_onehot = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (|ahead ? ahead[i] : rest_valid[i]) begin
-        next_onehot = '0;
-        next_onehot[i] = 1'b1;
-      end
+    if (!(|rest_valid)) begin
+      next_onehot = push_onehot;
     end
     next_index = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -165,29 +148,33 @@ module pfe_dedupe_demand_queue
     end
   end
 
-  assign next_tail = push ? tail_pointer + 4'd1 : tail_pointer;
-
-  // move the pointers
+  // move the head
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_pointer <= '0;
-      window_pointer <= '0;
+      head_index <= '0;
       head_onehot <= 8'b1;
-      tail_pointer <= '0;
-    end else begin
-      if (head_leaves) begin
-        if (!(|rest_valid)) begin
-          head_pointer <= tail_pointer;
-          head_onehot <= 8'(1 << tail_pointer[2:0]);
-        end else begin
-          head_pointer <= {after_pointer[3] ^ (|ahead ? 1'b0 : 1'b1), next_index};
-          head_onehot <= next_onehot;
-        end
-        window_pointer <= after_pointer;
-      end else begin
-        window_pointer <= head_pointer;
+    end else if (head_leaves) begin
+      head_index <= next_index;
+      head_onehot <= next_onehot;
+    end
+  end
+
+  // keep the order of arrival
+  // An arriving record is younger than every record, and no record is younger than a slot's
+  // former record once the slot is taken again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_older[i] <= '0;
       end
-      tail_pointer <= next_tail;
+    end else if (push) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_onehot[i]) begin
+          entry_older[i] <= entry_valid & ~push_onehot;
+        end else begin
+          entry_older[i] <= entry_older[i] & ~push_onehot;
+        end
+      end
     end
   end
 
@@ -223,11 +210,11 @@ module pfe_dedupe_demand_queue
         end
       end
       if (push) begin
-        entry_valid[tail_index] <= 1'b1;
-        entry_checking[tail_index] <= 1'b0;
-        entry_checked[tail_index] <= 1'b0;
-        entry_page[tail_index] <= push_page;
-        entry_age[tail_index] <= 2'd1;
+        entry_valid[push_index] <= 1'b1;
+        entry_checking[push_index] <= 1'b0;
+        entry_checked[push_index] <= 1'b0;
+        entry_page[push_index] <= push_page;
+        entry_age[push_index] <= 2'd1;
       end
     end
   end
@@ -247,7 +234,7 @@ module pfe_dedupe_demand_queue
         logic at_head_set;
         at_row_set = entry_page[i][SET_W-1:0] == row_set;
         at_head_set = entry_page[i][SET_W-1:0] == head_page[SET_W-1:0];
-        if (push && tail_index == 3'(i)) begin
+        if (push && push_onehot[i]) begin
           entry_row[i] <= push_row;
         end else begin
           entry_row[i] <= (entry_row[i] & ~(at_row_set ? row_clear : '0))

@@ -214,7 +214,7 @@ module pfe_dedupe_table
   logic [2:0]        unchecked_index;
   logic [PAGE_W-1:0] unchecked_page;
   logic              queue_full;
-  logic [2:0]        queue_tail_index;
+  logic [2:0]        queue_push_index;
 
   logic              mark_valid;
   logic              d2_marked;
@@ -553,7 +553,7 @@ module pfe_dedupe_table
       d2_written <= written;
       d2_written_match <= written_match;
       d2_pushed <= queue_push;
-      d2_pushed_index <= queue_tail_index;
+      d2_pushed_index <= queue_push_index;
     end
   end
 
@@ -757,7 +757,6 @@ module pfe_dedupe_table
     .clk(clk),
     .rst(rst),
     .push(queue_push),
-    .push_request(push_request),
     .push_page(dem_page),
     .push_row(push_row),
     .merge(queue_merge),
@@ -787,7 +786,7 @@ module pfe_dedupe_table
     .unchecked_index(unchecked_index),
     .unchecked_page(unchecked_page),
     .full(queue_full),
-    .tail_index(queue_tail_index)
+    .push_index(queue_push_index)
   );
 
   pfe_dedupe_marks u_marks (

@@ -88,11 +88,25 @@ module pfe_feedback_table
   logic [ENTRIES-1:0] near [OFFSETS];
   logic [ENTRIES-1:0] take_mask [OFFSETS];
   logic [ENTRIES-1:0] refilled;
+  logic               lower_pair;
+  logic               upper_pair;
+  logic [OFFSETS-1:0] in_range;
+
+  // leave out offsets past either end of the region range
+  // The compare works modulo 2^36, so without this a read of region 0 would take the counts of
+  // regions 2^36 - 2 and 2^36 - 1.
+  assign lower_pair = ~|lookup_region[REGION_W-1:1];
+  assign upper_pair = &lookup_region[REGION_W-1:1];
+  assign in_range[0] = ~lower_pair;
+  assign in_range[1] = ~(lower_pair & ~lookup_region[0]);
+  assign in_range[2] = 1'b1;
+  assign in_range[3] = ~(upper_pair & lookup_region[0]);
+  assign in_range[4] = ~upper_pair;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int o = 0; o < OFFSETS; o++) begin
-        near[o][i] = entry_valid[i] & sum_is(entry_region[i], ~lookup_region, REGION_W'(o - 3));
+        near[o][i] = entry_valid[i] & in_range[o] & sum_is(entry_region[i], ~lookup_region, REGION_W'(o - 3));
       end
     end
   end

@@ -29,26 +29,41 @@ module pfe_issue_queue
   logic [DEPTH-1:0]  entry_valid;
   logic [PAGE_W-1:0] entry_page [DEPTH];
   logic [3:0]        entry_priority [DEPTH];
-  logic [3:0]        head_pointer;
-  logic [3:0]        tail_pointer;
+  logic [DEPTH-1:0]  entry_older [DEPTH];
+  logic [DEPTH-1:0]  push_onehot;
   logic              remove_held;
   logic [DEPTH-1:0]  remove_match;
   logic [DEPTH-1:0]  remove_hit;
   logic [DEPTH-1:0]  live;
-  logic [DEPTH-1:0]  in_window;
-  logic [DEPTH-1:0]  older [DEPTH];
-  logic [3:0]        position [DEPTH];
-  logic [DEPTH-1:0]  candidate;
   logic [DEPTH-1:0]  first_onehot;
   logic              live_any;
-  logic [3:0]        first_position;
   logic              load;
   logic [PAGE_W-1:0] first_page;
   logic [3:0]        first_priority;
   logic [2:0]        left_valid;
   logic [PAGE_W-1:0] left_page [3];
 
-  assign count = tail_pointer - head_pointer;
+  // count the requests held
+  // A request takes the lowest free slot, and entry_older keeps the order of arrival, so a
+  // removed request frees its slot at once.
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = count + {3'b0, entry_valid[i]};
+    end
+  end
+
+  // choose the slot of a pushed request
+  // The table pushes only while the count and the candidates on their way leave room.
+  always_comb begin
+    push_onehot = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        push_onehot = '0;
+        push_onehot[i] = 1'b1;
+      end
+    end
+  end
 
   // compare the demand record a cycle ahead against the next state of the entries
   always_ff @(posedge clk) begin
@@ -58,7 +73,7 @@ module pfe_issue_queue
     end else begin
       remove_held <= remove_valid;
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && tail_pointer[2:0] == 3'(i)) begin
+        if (push && push_onehot[i]) begin
           remove_match[i] <= push_page == remove_page;
         end else begin
           remove_match[i] <= entry_page[i] == remove_page;
@@ -72,31 +87,15 @@ module pfe_issue_queue
   assign remove_hit = {DEPTH{remove_held}} & entry_valid & remove_match;
   assign live = entry_valid & ~remove_hit;
 
-  // order the entries from the head pointer
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      logic [2:0] offset;
-      offset = 3'(j) - head_pointer[2:0];
-      in_window[j] = {1'b0, offset} < count;
-      position[j] = head_pointer + {1'b0, offset};
-      for (int m = 0; m < DEPTH; m++) begin
-        older[j][m] = 3'(m) - head_pointer[2:0] < offset;
-      end
-    end
-  end
-
   // pick the oldest live entry
-  assign candidate = live & in_window;
-  assign live_any = |candidate;
+  assign live_any = |live;
 
   always_comb begin
-    first_position = live_any ? 4'b0 : tail_pointer;
     first_page = '0;
     first_priority = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      first_onehot[j] = candidate[j] && !(|(candidate & older[j]));
+      first_onehot[j] = live[j] && !(|(live & entry_older[j]));
       if (first_onehot[j]) begin
-        first_position = first_position | position[j];
         first_page = first_page | entry_page[j];
         first_priority = first_priority | entry_priority[j];
       end
@@ -122,19 +121,21 @@ module pfe_issue_queue
 
   assign pf_channel = pf_page[3:0];
 
-  // move the pointers
+  // keep the order of arrival
+  // A pushed request is younger than every request, and no request is younger than a slot's
+  // former request once the slot is taken again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_pointer <= '0;
-      tail_pointer <= '0;
-    end else begin
-      if (load) begin
-        head_pointer <= first_position + 4'd1;
-      end else begin
-        head_pointer <= first_position;
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_older[i] <= '0;
       end
-      if (push) begin
-        tail_pointer <= tail_pointer + 4'd1;
+    end else if (push) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_onehot[i]) begin
+          entry_older[i] <= entry_valid & ~push_onehot;
+        end else begin
+          entry_older[i] <= entry_older[i] & ~push_onehot;
+        end
       end
     end
   end
@@ -149,10 +150,12 @@ module pfe_issue_queue
       end
     end else begin
       entry_valid <= live & ~(load ? first_onehot : '0);
-      if (push) begin
-        entry_valid[tail_pointer[2:0]] <= 1'b1;
-        entry_page[tail_pointer[2:0]] <= push_page;
-        entry_priority[tail_pointer[2:0]] <= push_priority;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && push_onehot[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_page[i] <= push_page;
+          entry_priority[i] <= push_priority;
+        end
       end
     end
   end
@@ -196,7 +199,7 @@ module pfe_issue_queue
       probe_left <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && tail_pointer[2:0] == 3'(i)) begin
+        if (push && push_onehot[i]) begin
           probe_entry[i] <= push_page == probe_page;
         end else begin
           probe_entry[i] <= page_equal[i];

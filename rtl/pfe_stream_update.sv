@@ -224,7 +224,11 @@ module pfe_stream_update
   assign candidate_distance = distance_base;
 
   // carry a stream whose next page leaves the region
-  assign carry_write = valid & (moved | use_history) & (stride != '0) & ~next_in;
+  // A next page past either end of the page range writes no entry, since no read can equal it.
+  logic past_end;
+
+  assign past_end = (chosen.up & (&page[PAGE_W-1:STRIDE_W])) | (chosen.down & ~|page[PAGE_W-1:STRIDE_W]);
+  assign carry_write = valid & (moved | use_history) & (stride != '0) & ~next_in & ~past_end;
 
   assign carry_page = next_page;
 

@@ -32,13 +32,14 @@ module pfe_stride_history
   typedef logic [STRIDE_W:0] delta_t;
 
   // A + ~B is zero modulo 2^n exactly when A = B + 1. Each bit's required carry comes from
-  // the bit below alone, so the test needs no carry chain.
+  // the bit below alone, so the test needs no carry chain. A lower half of all ones would wrap
+  // round to zero, which is not the next one within the page range.
   function automatic logic is_next(input logic [PAGE_W-1:STRIDE_W-1] upper, input logic [PAGE_W-1:STRIDE_W-1] lower);
     logic [PAGE_W-1:STRIDE_W-1] inverted;
     logic [PAGE_W-1:STRIDE_W-1] carry_in;
     inverted = ~lower;
     carry_in = {upper[PAGE_W-2:STRIDE_W-1] | inverted[PAGE_W-2:STRIDE_W-1], 1'b0};
-    is_next = &(~(upper ^ inverted ^ carry_in));
+    is_next = &(~(upper ^ inverted ^ carry_in)) & ~(&lower);
   endfunction
 
   // The difference fits the stride field when the pages above bit 10 are equal, or adjacent
