@@ -334,8 +334,8 @@ Every register is 32 bits at a word-aligned byte address.
      - ``CTRL``
      - RW
      - 0x00000201
-     - [0] ``PF_ENABLE``, prefetches allowed. [10:8] ``CONF_THRESHOLD``, stream confidence
-       needed for a prefetch
+     - [0] ``PF_ENABLE``, reads give candidates. Requests already queued still leave.
+       [10:8] ``CONF_THRESHOLD``, stream confidence needed for a prefetch
    * - 0x008
      - ``STATUS``
      - RO

@@ -11,7 +11,7 @@ sample to the latency monitor for each completion that finds an entry.
 
 Cycle numbers in this section count from the cycle in which a signal is high at the unit's
 input: ``cand_valid`` in cycle k, ``dem_valid`` in cycle a, and ``cpl_valid`` on the block's
-port in cycle c. The stream side gives a host read's first candidate in cycle 4 after the
+port in cycle c. The stream side gives a host read's first candidate in cycle 5 after the
 host read's port register (cycle 0).
 
 Entry layout
@@ -130,13 +130,15 @@ table. A record whose page is found there is discarded. The oldest record is
 written into a free way of its set, chosen from the valid flops, once any check of it has
 finished. A record and an allocation never meet on one macro's write port, because the
 allocation avoids the macro that a record will write. The valid bit is set at once, and the
-macro is written two cycles later. Without an idle read port
-a record is written unchecked, in the cycle after it arrives.
+macro is written two cycles later. Without an idle read port the oldest record is written
+unchecked in the cycle after it arrives. While records wait behind one another, when each is
+checked and written is free.
 
 A page recorded twice, as demand and prefetch or as two demand records, is cleared from every
 way by its completion. Idle read ports are also used to remove repeats already written. A set
 in which a record was just written beside other entries is revisited, and the scrub walk also
-clears repeats. One copy is always kept.
+clears repeats. One copy is always kept. Which copy is kept is free, so a later sample may come
+from either.
 
 Prefetches never take the last free way of a set. A candidate is allocated only while its set
 has at least two free ways.
@@ -165,7 +167,8 @@ kept in a 2-entry list if an entry is free. The mark is released when a later id
 finds that page in the table (it was a repeat after all), or when a completion of that page
 arrives in a later cycle than the record that set the mark. A completion in the same cycle as
 that record, or earlier, leaves the mark, because the record's fill may have started after
-the completed one. A second mark on a set that is already marked stays until it times out.
+the completed one. A second mark on a set that is already marked stays until it times out. An
+entry of the list is freed when its mark is released or times out.
 
 Completions
 -----------
@@ -181,7 +184,7 @@ A completion gives one sample on ``lat_valid`` in cycle c + 4, with ``lat_channe
 of the page if there is one, and otherwise from a demand entry. ``lat_cycles`` is the
 number of cycles from that entry's macro write to cycle c + 2, saturated at 2\ :sup:`20` - 1.
 It therefore includes the time that a prefetch waited in the issue queue or under
-``pf_ready`` low. An entry written in the last three cycles gives no sample.
+``pf_ready`` low. An entry whose macro write is in cycle c + 1 or later gives no sample.
 
 A completion clears nothing, and removes no waiting record, when its page is in the issue
 queue or on ``pf_*`` in cycle c + 3, or left on ``pf_*`` in cycles c to c + 2. This includes
@@ -198,8 +201,10 @@ Completions are counted in ``COMPLETIONS`` when they arrive after the init walk 
 Scrub
 -----
 
-The scrub clears entries whose fill never completed. An entry's age is counted in epochs of
-ceil(``FILL_TIMEOUT`` / 8) cycles, and only cycles in which ``pf_*`` is not stalled
+The scrub clears entries whose fill never completed. It also clears a demand record whose fill
+the back end merged into a fill that had completed by the record's cycle, and counts it in
+``SCRUBBED``. An entry's age is counted in epochs of ceil(``FILL_TIMEOUT`` / 8) cycles, and only
+cycles in which ``pf_*`` is not stalled
 (``pf_valid`` high and ``pf_ready`` low) count. An entry is old once the epoch has advanced 9
 times since its write, that is after at least ``FILL_TIMEOUT`` unstalled cycles and at most
 9 x ceil(``FILL_TIMEOUT`` / 8) of them. The first epoch begins when the core reset ends (edge 6
@@ -229,11 +234,11 @@ records and completions are handled as usual.
 Issue queue
 -----------
 
-The issue queue holds 8 requests behind the ``pf_*`` register. ``pf_valid``, ``pf_page``,
-``pf_channel`` (``pf_page[3:0]``) and ``pf_priority`` (the candidate's ``cand_priority``) come
-straight from registers. A request on ``pf_*`` stays unchanged until ``pf_ready`` takes it, and
-the next one is shown in the cycle after the handshake. The queue is loaded only while
-``holdoff`` and ``bist_mode`` are low.
+The issue queue holds 8 requests behind the ``pf_*`` register. Requests leave in the order in
+which they were queued. ``pf_valid``, ``pf_page``, ``pf_channel`` (``pf_page[3:0]``) and
+``pf_priority`` (the candidate's ``cand_priority``) come straight from registers. A request on
+``pf_*`` stays unchanged until ``pf_ready`` takes it, and the next one is shown in the cycle after
+the handshake. The queue is loaded only while ``holdoff`` and ``bist_mode`` are low.
 
 A demand record of cycle a searches the queue in cycle a + 1 and removes a request of its page
 that is still queued, counting it in ``QUEUE_REMOVED``. A request that is on ``pf_*`` in cycle
@@ -293,7 +298,7 @@ Demand records, one in every cycle, never take the read port and never stall the
 
 A candidate in cycle k is in D0 in cycle k, D1 in k + 1, D2 in k + 2 and in the issue queue in
 k + 3, and ``pf_valid`` rises in cycle k + 4 when the queue is empty and ``pf_*`` is free. With
-the stream side's candidate in cycle 4, ``pf_valid`` rises in cycle 8 after the host read's
+the stream side's candidate in cycle 5, ``pf_valid`` rises in cycle 9 after the host read's
 port register, against a limit of 11.
 
 At full load, when every read port goes to a candidate or a completion, demand records are

@@ -91,8 +91,6 @@ edge after ``rst_n`` falls. The AXI handshake outputs go low on the first ``axi_
 may not take effect, and you must not rely on either. A reset in the middle of an AXI transfer ends
 the transfer without a response. The AXI handshake outputs stay low until edge 7 and the AXI
 registers return to their reset values. The block reads no input while ``rst_n`` is low.
-Completions and feedback that arrive in reset are lost. During the init walk they are dropped and
-counted in ``RESET_DROPS``.
 
 In a four-state simulation of a power-up reset, ``host_rd_ready`` and ``pf_valid`` are known from
 the first ``clk`` edge after ``rst_n`` falls, and every output is known from edge 7 on.
@@ -104,6 +102,9 @@ After every reset the MBIST controller writes zeros to all 128 rows of all 20 ma
 cycle in all macros at once, through the BIST collars. This marks every stream and dedupe entry
 invalid. The walk takes 128 cycles, ends on edge 135, and holds ``host_rd_ready`` low until then.
 It runs in MBIST mode too, so a March C- run always starts from a cleared array.
+
+A completion or feedback message taken on edges 7 to 134 is counted in ``RESET_DROPS``. One taken
+on an earlier edge is lost, and one taken on edge 135 or later is handled.
 
 Memory BIST
 -----------
@@ -142,12 +143,13 @@ To run MBIST:
 #. Set ``bist_mode`` to 1 before reset ends and keep it there. ``host_rd_ready`` and ``pf_valid``
    stay low for the whole session. The AXI4-Lite slave keeps working.
 #. Raise ``bist_start`` after the init walk. The controller starts on its rising edge as seen on
-   edge 135 or later. A rising edge seen earlier, or after ``bist_done``, is ignored.
+   edge 135 or later. A rising edge seen earlier, or after ``bist_done``, is ignored. With
+   ``bist_mode`` at 0, ``bist_start`` is ignored.
 #. Wait for ``bist_done``. It rises on the 2,566th ``clk`` edge after the edge that first samples
    ``bist_start`` high, and stays high until reset. ``bist_fail`` is valid while ``bist_done`` is
    high and is 1 when any macro failed.
 #. Read ``STATUS``, ``BIST_RESULT`` and ``BIST_CYCLES`` over AXI4-Lite if you need the per-macro
-   result or the cycle count.
+   result or the cycle count. During a run ``BIST_CYCLES`` counts up and ``BIST_RESULT`` reads 0.
 #. Set ``bist_mode`` to 0 and reset the block. The reset is needed because the macros hold March
    data, and it clears the results.
 
@@ -225,6 +227,8 @@ ignored. Each channel follows the valid/ready rules of AXI4-Lite, with these det
    * - Read of a counter
      - Returns the count as it stood just before the AR handshake edge. An event is counted one or
        two ``clk`` cycles after it happens at the ports.
+   * - Read of ``STATUS`` or ``CHAN_LATENCY[c]``
+     - Returns the value of one of the five ``clk`` cycles before the AR handshake edge.
 
 Registers
 ---------
@@ -249,11 +253,12 @@ cleared by reset and wrap at 2\ :sup:`32`.
      - ``CTRL``
      - RW
      - 0x00000201
-     - [0] ``PF_ENABLE``, [10:8] ``CONF_THRESHOLD``
+     - [0] ``PF_ENABLE``, reads give candidates. Requests already queued still leave.
+       [10:8] ``CONF_THRESHOLD``
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x00000002
      - [0] ``INIT_DONE``, [1] ``HOLDOFF``, [2] ``BIST_DONE``, [3] ``BIST_FAIL``, [4] ``BIST_MODE``
        (the pin, one ``clk`` cycle late)
    * - 0x00C

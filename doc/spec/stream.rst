@@ -180,10 +180,11 @@ for a read and a write of one row on one edge is never used.
    * - 4, 5
      - the macro
 
-The one outcome that depends on timing is the victim choice. A way that a read of the same set
-wrote in the 3 cycles before (k = 1, 2 or 3) is never chosen as a victim, and its old content
-never gives a hit. So when A allocates a way that held region X, a read of X 1 to 3 cycles later
-misses and allocates a different way, and a read of X 4 or more cycles later misses in the macro.
+Two outcomes depend on timing, the victim choice and a carry match on an entry that a read 1 or 2
+cycles ahead replaces (see `Region carry table`_). A way that a read of the same set wrote in the
+3 cycles before (k = 1, 2 or 3) is never chosen as a victim, and its old content never gives a
+hit. So when A allocates a way that held region X, a read of X 1 to 3 cycles later misses and
+allocates a different way, and a read of X 4 or more cycles later misses in the macro.
 
 Classifying a read
 ~~~~~~~~~~~~~~~~~~
@@ -284,7 +285,8 @@ Candidates
 ~~~~~~~~~~
 
 A read of class step, carry, learn or history gives a candidate when its new stride is nonzero,
-its new confidence is at least ``CONF_THRESHOLD`` and ``PF_ENABLE`` is 1. The candidate page is
+its new confidence is at least ``CONF_THRESHOLD`` and ``PF_ENABLE`` is 1. A read uses
+``CONF_THRESHOLD`` and ``PF_ENABLE`` as the core has them in its cycle 3. The candidate page is
 page + stride x D, where D is the distance in strides stored before the read (the carried
 distance for carry, 1 for history). A page that would fall outside 0 to 2^40 - 1 gives no
 candidate. Reads of class same or new give none. Every candidate pulses ``CANDIDATES`` in the
@@ -354,20 +356,21 @@ Region carry table
 
 The carry table lets a stream continue into another region. It has 16 entries of flops. A read
 of class step, carry, learn or history whose new stride is nonzero and whose next page (page +
-stride) lies outside the read's region writes an entry keyed by that next page. The entry holds
-the new stride, confidence, last_time, average, timed flag, distance and cut-back level, which
-are the fields that the carry class reads back. The distance is held as a 4-bit code (the power
-of two and a flag for a factor of three), so an entry takes 106 bits with its key, and a valid
-flag. The write takes effect at the end of cycle 4. Every write takes the next slot in ring
-order, and an older entry with the same key is invalidated by the same write. Entries stay until
-they are overwritten or invalidated, so a later read of the same page finds the same entry
-again.
+stride) lies outside the read's region writes an entry keyed by that next page. A next page
+outside 0 to 2^40 - 1 writes no entry. The entry holds the new stride, confidence, last_time,
+average, timed flag, distance and cut-back level, which are the fields that the carry class
+reads back. The distance is held as a 4-bit code (the power of two and a flag for a factor of
+three), so an entry takes 106 bits with its key, and a valid flag. The write takes effect at the
+end of cycle 4. Every write takes the next slot in ring order, and an older entry with the same
+key is invalidated by the same write. Entries stay until they are overwritten or invalidated, so
+a later read of the same page finds the same entry again.
 
 A read whose page equals an entry's key is of class carry. The keys are compared in cycle 1
 against the table as it stands after the write of that cycle, and the writes of the two reads
-ahead are compared in cycles 2 and 3, so the result is the same as a compare of the whole table
-in cycle 3. Strides of 16 pages or more move to a new region on every step, and each step finds
-the entry written by the previous one.
+ahead are compared in cycles 2 and 3. An entry that the write of one of the two reads ahead
+replaces in ring order still matches, and the read takes its old state. Strides of 16 pages or
+more move to a new region on every step, and each step finds the entry written by the previous
+one.
 
 Stride history
 --------------
@@ -416,7 +419,8 @@ region, its counts are lost and ``FB_DROPPED`` pulses.
 Each read takes the counts of its own region and of the two regions on each side (region - 2 to
 region + 2), which covers every page that a stride-one stream prefetches at distance 32. The read
 marks the entries present in cycle 1 and takes their counts as they stand in cycle 2, clearing
-them. A region added to the table at the end of cycle 1 is left for later reads.
+them and freeing their slots. A slot that a take frees in the cycle in which a new region takes
+it drops nothing. A region added to the table at the end of cycle 1 is left for later reads.
 
 Latency monitor
 ---------------
