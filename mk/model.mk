@@ -100,6 +100,8 @@ formal:
 
 # Equivalence of the issue queue and the intake with release 1.0
 # Each release module is taken from the release commit and renamed with the suffix _release.
+# The release queue gets the design's free-slot allocation and age order from
+# model/formal/issue_queue_mends.patch, since its tail - head count kept removed requests.
 ISSUE_EQUIV_BUILD := build/formal-issue
 ISSUE_EQUIV_RELEASE := 1047e8c
 ISSUE_EQUIV_MODULES := pfe_issue_queue pfe_intake
@@ -118,6 +120,7 @@ formal-issue-equiv:
 	  git show $(ISSUE_EQUIV_RELEASE):rtl/$$module.sv | sed "s/^module $$module\$$/module $${module}_release/" \
 	    > $(ISSUE_EQUIV_BUILD)/$${module}_release.sv || exit 1; \
 	done
+	@patch --quiet $(ISSUE_EQUIV_BUILD)/pfe_issue_queue_release.sv model/formal/issue_queue_mends.patch
 	@for task in queue intake; do \
 	  echo "formal: issue_timing_equiv $$task: proving (limit $(FORMAL_SECONDS) s)"; \
 	  (cd $(ISSUE_EQUIV_BUILD) && timeout $(FORMAL_SECONDS) sby -f issue_timing_equiv.sby $$task) > $(ISSUE_EQUIV_BUILD)/$$task.log 2>&1; \
@@ -129,9 +132,13 @@ formal-issue-equiv:
 # Timing equivalence of the stream table against release 1.0
 # The release sources come from git with every stream module and package renamed, so both
 # copies elaborate side by side. The proof cuts the modules in STREAM_CUT out of both copies,
-# which is only sound while they and the packages are unchanged. The mutant swaps the borrow
-# of the long age class for the short one, and a bounded run from reset must find the difference.
+# which is only sound while they and the packages are unchanged. The units in STREAM_MENDED
+# take the end-of-range mends of commit STREAM_MENDS in both copies, so they are compared with
+# that commit. The mutant swaps the borrow of the long age class for the short one, and a
+# bounded run from reset must find the difference.
 STREAM_RELEASE := f8d99c7f1b73da0b7408e8c3c1c0975b9fd821db
+STREAM_MENDS := 90b663f
+STREAM_MENDED := pfe_stream_update pfe_stride_history pfe_feedback_table
 STREAM_FORMAL_BUILD := build/formal_stream
 STREAM_UNITS := pfe_stream_pkg pfe_stream_way pfe_stream_update pfe_stream_candidate pfe_stream_victim \
   pfe_carry_table pfe_distance_ctrl pfe_stride_history pfe_feedback_table pfe_stream_table
@@ -148,7 +155,10 @@ formal: formal-stream
 formal-stream:
 	@command -v sby >/dev/null || { echo "formal: sby not found"; exit 1; }
 	@for unit in $(STREAM_CUT); do \
-	  git diff --quiet $(STREAM_RELEASE) -- rtl/$$unit.sv || { echo "formal: stream: FAIL, rtl/$$unit.sv changed since the release, so the proof must not cut it"; exit 1; }; \
+	  base=$(STREAM_RELEASE); \
+	  case " $(STREAM_MENDED) " in *" $$unit "*) base=$(STREAM_MENDS); \
+	    git diff --quiet $(STREAM_RELEASE) $(STREAM_MENDS)~1 -- rtl/$$unit.sv || { echo "formal: stream: FAIL, rtl/$$unit.sv changed before the mends"; exit 1; };; esac; \
+	  git diff --quiet $$base -- rtl/$$unit.sv || { echo "formal: stream: FAIL, rtl/$$unit.sv changed since $$base, so the proof must not cut it"; exit 1; }; \
 	done
 	@rm -rf $(STREAM_FORMAL_BUILD)
 	@for run in design mutant; do \
@@ -156,7 +166,9 @@ formal-stream:
 	  cp rtl/pfe_pkg.sv rtl/pfe_sram_128x64.sv rtl/pfe_clock_gate.sv model/formal/stream_timing_equiv.sv \
 	    model/formal/stream_timing_equiv.sby $(STREAM_FORMAL_BUILD)/$$run/; \
 	  for unit in $(STREAM_UNITS); do \
-	    git show $(STREAM_RELEASE):rtl/$$unit.sv > $(STREAM_FORMAL_BUILD)/$$run/$$unit.release || exit 1; \
+	    base=$(STREAM_RELEASE); \
+	    case " $(STREAM_MENDED) " in *" $$unit "*) base=$(STREAM_MENDS);; esac; \
+	    git show $$base:rtl/$$unit.sv > $(STREAM_FORMAL_BUILD)/$$run/$$unit.release || exit 1; \
 	  done; \
 	  for unit in $(STREAM_UNITS); do sed -E '$(STREAM_RENAME)' $(STREAM_FORMAL_BUILD)/$$run/$$unit.release; done \
 	    > $(STREAM_FORMAL_BUILD)/$$run/stream_release.sv; \

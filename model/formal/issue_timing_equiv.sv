@@ -83,8 +83,6 @@ module pfe_issue_queue_equiv
   always_comb begin
     if (reset_seen) begin
       assert (u_release.entry_valid == u_design.entry_valid);
-      assert (u_release.head_pointer == u_design.head_pointer);
-      assert (u_release.tail_pointer == u_design.tail_pointer);
       assert (u_release.remove_held == u_design.remove_held);
       assert (u_release.probe_entry == u_design.probe_entry);
       assert (u_release.probe_port == u_design.probe_port);
@@ -93,7 +91,22 @@ module pfe_issue_queue_equiv
       for (int i = 0; i < 3; i++) begin
         assert (u_release.left_page[i] == u_design.left_page[i]);
       end
+      // The age order of the valid entries is total and transitive.
       for (int i = 0; i < 8; i++) begin
+        assert (!u_design.entry_older[i][i]);
+        for (int j = 0; j < 8; j++) begin
+          if (i != j && u_design.entry_valid[i] && u_design.entry_valid[j]) begin
+            assert (u_design.entry_older[i][j] != u_design.entry_older[j][i]);
+            for (int k = 0; k < 8; k++) begin
+              if (u_design.entry_valid[k] && u_design.entry_older[i][j] && u_design.entry_older[j][k]) begin
+                assert (u_design.entry_older[i][k]);
+              end
+            end
+          end
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        assert (u_release.entry_older[i] == u_design.entry_older[i]);
         assert (u_release.entry_page[i] == u_design.entry_page[i]);
         assert (u_release.entry_priority[i] == u_design.entry_priority[i]);
         assert (!u_release.remove_held
