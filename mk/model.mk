@@ -190,7 +190,8 @@ formal-stream:
 
 # Timing equivalence of the dedupe table against the release RTL
 # The release sources of the table, its submodules and the issue queue come from git, renamed
-# with the suffix _release, and the design's own are concatenated beside them. The proof cuts
+# with the suffix _release and with the queue mends of the random miter below, and the design's
+# own are concatenated beside them. The proof cuts
 # the macro wrappers, which is only sound while the wrapper and the package are unchanged. The
 # mutant drops the D2 set's allocation from the registered D2 row, and a bounded run from reset
 # must find the difference.
@@ -217,6 +218,8 @@ formal-dedupe:
 	  for module in $(DEDUPE_EQUIV_MODULES); do \
 	    git show $(DEDUPE_EQUIV_RELEASE):rtl/$$module.sv > $(DEDUPE_EQUIV_BUILD)/$$run/$$module.release || exit 1; \
 	  done; \
+	  patch --quiet $(DEDUPE_EQUIV_BUILD)/$$run/pfe_dedupe_demand_queue.release model/equiv/dedupe_queue_mends.patch || exit 1; \
+	  patch --quiet $(DEDUPE_EQUIV_BUILD)/$$run/pfe_issue_queue.release model/formal/issue_queue_mends.patch || exit 1; \
 	  for module in $(DEDUPE_EQUIV_MODULES); do sed -E '$(DEDUPE_EQUIV_RENAME)' $(DEDUPE_EQUIV_BUILD)/$$run/$$module.release; done \
 	    > $(DEDUPE_EQUIV_BUILD)/$$run/dedupe_release.sv; \
 	  cat $(addprefix rtl/,$(addsuffix .sv,$(DEDUPE_EQUIV_MODULES))) > $(DEDUPE_EQUIV_BUILD)/$$run/dedupe_design.sv || exit 1; \
@@ -240,7 +243,8 @@ formal-dedupe:
 # Random miter of the dedupe table against the release RTL
 # Both tables run side by side from one reset with equal inputs and their own macro models,
 # and every port and macro pin is compared in every cycle. The release modules come from git,
-# renamed with the suffix _release. The mutant drops the D2 set's allocation from the
+# renamed with the suffix _release, and both release queues get the design's free-slot and
+# age-order mend (model/equiv/dedupe_queue_mends.patch, model/formal/issue_queue_mends.patch). The mutant drops the D2 set's allocation from the
 # registered D2 row, and its run must report a mismatch.
 EQUIV_DEDUPE_BUILD := $(BUILD)/equiv-dedupe
 EQUIV_DEDUPE_RELEASE := f8d99c7f1b73da0b7408e8c3c1c0975b9fd821db
@@ -269,6 +273,8 @@ equiv-dedupe:
 	    cp rtl/$$module.sv $(EQUIV_DEDUPE_BUILD)/$$run/ || exit 1; \
 	    git show $(EQUIV_DEDUPE_RELEASE):rtl/$$module.sv > $(EQUIV_DEDUPE_BUILD)/$$run/$$module.release || exit 1; \
 	  done; \
+	  patch --quiet $(EQUIV_DEDUPE_BUILD)/$$run/pfe_dedupe_demand_queue.release model/equiv/dedupe_queue_mends.patch || exit 1; \
+	  patch --quiet $(EQUIV_DEDUPE_BUILD)/$$run/pfe_issue_queue.release model/formal/issue_queue_mends.patch || exit 1; \
 	  for module in $(EQUIV_DEDUPE_MODULES); do sed -E '$(EQUIV_DEDUPE_RENAME)' $(EQUIV_DEDUPE_BUILD)/$$run/$$module.release; done \
 	    > $(EQUIV_DEDUPE_BUILD)/$$run/dedupe_release.sv; \
 	done

@@ -238,15 +238,32 @@ module pfe_dedupe_table_equiv
   end
 
   // relate the demand-record queues
-  // Beyond the shared registers, the induction needs the head's one-hot copy, and a head that
-  // is not valid only on an empty queue, where it sits on the tail.
+  // Beyond the shared registers, the induction needs a one-hot head with its index, the head
+  // as the oldest record, a head that is not valid only on an empty queue, and an age order
+  // that is total and transitive over the valid records.
   logic queue_related;
 
   always_comb begin
-    queue_related = u_release.u_demand_queue.head_pointer == u_design.u_demand_queue.head_pointer;
-    queue_related &= u_release.u_demand_queue.window_pointer == u_design.u_demand_queue.window_pointer;
-    queue_related &= u_release.u_demand_queue.tail_pointer == u_design.u_demand_queue.tail_pointer;
-    queue_related &= u_release.u_demand_queue.head_onehot == u_design.u_demand_queue.head_onehot;
+    queue_related = u_release.u_demand_queue.head_onehot == u_design.u_demand_queue.head_onehot;
+    queue_related &= $onehot(u_design.u_demand_queue.head_onehot);
+    queue_related &= u_release.u_demand_queue.head_index == u_design.u_demand_queue.head_index;
+    queue_related &= !(|(u_design.u_demand_queue.entry_valid
+                         & u_design.u_demand_queue.entry_older[u_design.u_demand_queue.head_index]));
+    for (int i = 0; i < 8; i++) begin
+      queue_related &= u_release.u_demand_queue.entry_older[i] == u_design.u_demand_queue.entry_older[i];
+      queue_related &= !u_design.u_demand_queue.entry_older[i][i];
+      for (int j = 0; j < 8; j++) begin
+        if (i != j && u_design.u_demand_queue.entry_valid[i] && u_design.u_demand_queue.entry_valid[j]) begin
+          queue_related &= u_design.u_demand_queue.entry_older[i][j] != u_design.u_demand_queue.entry_older[j][i];
+          for (int k = 0; k < 8; k++) begin
+            if (u_design.u_demand_queue.entry_valid[k] && u_design.u_demand_queue.entry_older[i][j]
+                && u_design.u_demand_queue.entry_older[j][k]) begin
+              queue_related &= u_design.u_demand_queue.entry_older[i][k];
+            end
+          end
+        end
+      end
+    end
     queue_related &= u_release.u_demand_queue.entry_valid == u_design.u_demand_queue.entry_valid;
     queue_related &= u_release.u_demand_queue.entry_checking == u_design.u_demand_queue.entry_checking;
     queue_related &= u_release.u_demand_queue.entry_checked == u_design.u_demand_queue.entry_checked;
@@ -254,10 +271,7 @@ module pfe_dedupe_table_equiv
       queue_related &= u_release.u_demand_queue.entry_page[i] == u_design.u_demand_queue.entry_page[i];
       queue_related &= u_release.u_demand_queue.entry_age[i] == u_design.u_demand_queue.entry_age[i];
     end
-    queue_related &= u_release.u_demand_queue.head_onehot == 8'(1 << u_release.u_demand_queue.head_pointer[2:0]);
     queue_related &= u_release.u_demand_queue.head_valid || u_release.u_demand_queue.entry_valid == 8'b0;
-    queue_related &= u_release.u_demand_queue.head_valid
-                     || u_release.u_demand_queue.head_pointer == u_release.u_demand_queue.tail_pointer;
   end
 
   // relate each record's row to the valid flops of its set
@@ -313,8 +327,20 @@ module pfe_dedupe_table_equiv
 
   always_comb begin
     issue_related = u_release.u_issue.entry_valid == u_design.u_issue.entry_valid;
-    issue_related &= u_release.u_issue.head_pointer == u_design.u_issue.head_pointer;
-    issue_related &= u_release.u_issue.tail_pointer == u_design.u_issue.tail_pointer;
+    for (int i = 0; i < 8; i++) begin
+      issue_related &= u_release.u_issue.entry_older[i] == u_design.u_issue.entry_older[i];
+      issue_related &= !u_design.u_issue.entry_older[i][i];
+      for (int j = 0; j < 8; j++) begin
+        if (i != j && u_design.u_issue.entry_valid[i] && u_design.u_issue.entry_valid[j]) begin
+          issue_related &= u_design.u_issue.entry_older[i][j] != u_design.u_issue.entry_older[j][i];
+          for (int k = 0; k < 8; k++) begin
+            if (u_design.u_issue.entry_valid[k] && u_design.u_issue.entry_older[i][j] && u_design.u_issue.entry_older[j][k]) begin
+              issue_related &= u_design.u_issue.entry_older[i][k];
+            end
+          end
+        end
+      end
+    end
     issue_related &= u_release.u_issue.remove_held == u_design.u_issue.remove_held;
     issue_related &= u_release.u_issue.probe_entry == u_design.u_issue.probe_entry;
     issue_related &= u_release.u_issue.probe_port == u_design.u_issue.probe_port;
