@@ -3564,6 +3564,261 @@ module buea_pfe_tb;
     note($sformatf("long epochs: checked %0d cycles after the write", edge_index - written));
   endtask
 
+  // Cases at the ends of the issue queue, the demand-record queue and the page range. Each
+  // starts after a reset, so that every table is empty and the feedback ring is at slot 0.
+  task automatic restart_case(string what);
+    settle(2000);
+    pulse_reset(8);
+    after_reset();
+    expect_register(REG_STATUS, 32'h0, 32'h2);
+    note(what);
+  endtask
+
+  // pages sent on pf_* from entry first of the sent order, as offsets from origin
+  function automatic string pages_since(int first, logic [39:0] origin);
+    string text = "";
+    for (int i = first; i < sent_order.size(); i++)
+      text = {text, $sformatf(" P+%0d", longint'(sent_order[i] - origin))};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // pages sent on pf_* from entry first of the sent order, with their first priority
+  function automatic string pages_with_priority(int first);
+    string text = "";
+    for (int i = first; i < sent_order.size(); i++)
+      text = {text, $sformatf(" %h (priority %0d)", sent_order[i], sent_priority[sent_order[i]])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // A request removed by a demand record gives up its place in the issue queue. Under pf_ready
+  // low a stride-one stream fills pf_* and the queue and loses five candidates, misses remove
+  // three queued requests, and the three candidates after them are queued.
+  task automatic removed_request_place();
+    logic [39:0] first = 40'h00_C000_0000;
+    int          leave[9] = '{3, 35, 37, 39, 41, 42, 48, 49, 50};
+    string       what = "removed request";
+    logic [31:0] lost;
+    logic [31:0] removed;
+    logic [31:0] drops;
+    int          sent_before;
+    bit          same;
+    restart_case("queue ends: a removed request gives up its place in the issue queue");
+    axi_read_value(REG_SLOT_LOST, lost);
+    axi_read_value(REG_QUEUE_REMOVED, removed);
+    axi_read_value(REG_DEDUPE_DROPS, drops);
+    sent_before = sent_order.size();
+    backend.deliver = 1'b0;
+    backend.ready_mode = 2;
+
+    // fill pf_* and the queue
+    for (int i = 0; i < 16; i++) begin
+      host_read(line_of(first + 40'(i), 0), 1'b1);
+      idle(9);
+    end
+    idle(10);
+    if (!pf_valid || pf_page != first + 40'd3)
+      fail($sformatf("%s: %h held on pf_*, expected P+3 (%h)", what, pf_page, first + 40'd3));
+    expect_change(REG_SLOT_LOST, lost, 5, $sformatf("%s: stream P to P+15 under pf_ready low", what));
+
+    // misses on three queued pages
+    for (int i = 36; i <= 40; i += 2) begin
+      host_read(line_of(first + 40'(i), 0), 1'b0);
+      idle(5);
+    end
+    idle(10);
+    expect_change(REG_QUEUE_REMOVED, removed, 3, $sformatf("%s: misses on P+36, P+38 and P+40", what));
+
+    // three candidates into the freed places
+    for (int i = 16; i <= 18; i++) begin
+      host_read(line_of(first + 40'(i), 0), 1'b1);
+      idle(9);
+    end
+    idle(10);
+    expect_change(REG_SLOT_LOST, lost, 5, $sformatf("%s: hits on P+16 to P+18", what));
+    expect_change(REG_DEDUPE_DROPS, drops, 1, $sformatf("%s: candidate P+42 of the stride-2 stream", what));
+
+    // release the stall
+    backend.ready_mode = 0;
+    idle(30);
+    same = sent_order.size() == sent_before + 9;
+    foreach (leave[j])
+      if (same && sent_order[sent_before + j] != first + 40'(leave[j]))
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("%s: left after the stall:%s, expected: P+3 P+35 P+37 P+39 P+41 P+42 P+48 P+49 P+50", what,
+                     pages_since(sent_before, first)));
+    backend.deliver = 1'b1;
+  endtask
+
+  // A demand record removed from the middle of the record queue gives up its place. Record R0
+  // waits for a way of its full set S while a completion in every cycle holds the read port,
+  // and R1 to R8 queue behind it. The completion of R3 leaves seven records when R8 arrives,
+  // so R0 waits for the way that a completion of S frees and no set is marked. With R3 kept
+  // and R8 left out the queue is full without a ninth record, and with R3 kept and R8 sent
+  // the ninth record finds the queue full and R0 marks S.
+  task automatic removed_record_place(bit removal, bit ninth);
+    logic [39:0] set = 40'h2B;
+    logic [39:0] set_pages[4];
+    logic [39:0] records[9];
+    string       what = "removed record";
+    int          want_marks = !removal && ninth ? 1 : 0;
+    int          fillers = 0;
+    logic [31:0] marks;
+    logic [31:0] unmatched;
+    longint      start;
+    if (!removal)
+      what = {what, ", without the completion of R3"};
+    if (!ninth)
+      what = {what, ", without R8"};
+    restart_case($sformatf("queue ends: %s", what));
+    backend.demand_latency_min = 900;
+    backend.demand_latency_max = 900;
+    foreach (set_pages[i])
+      set_pages[i] = 40'h00_C100_0000 + 40'(i) * 40'h1_3000 + set;
+    records[0] = 40'h00_C180_0000 + set;
+    for (int i = 1; i < 9; i++)
+      records[i] = 40'h00_C200_0000 + 40'(i) * 40'h1_1000 + set + 40'(8 * i);
+
+    // four outstanding fills in set S
+    foreach (set_pages[i])
+      host_read(line_of(set_pages[i], 0), 1'b0);
+    idle(30);
+    axi_read_value(REG_UNTRACKED_MARKS, marks);
+    axi_read_value(REG_CPL_UNMATCHED, unmatched);
+    backend.deliver = 1'b0;
+
+    // A completion in cycle T + i is on cpl_* in that cycle and is taken on edge T + i + 1.
+    start = edge_index + 8;
+    for (int i = 0; i < 160; i++)
+      if (i == 24 && removal) begin
+        plan_completion(start + i + 1, records[3]);
+      end else if (i == 80) begin
+        plan_completion(start + i + 1, set_pages[0]);
+      end else begin
+        plan_completion(start + i + 1, 40'hE9_0000_0000 + 40'(i) * 40'h80 + 40'h5A);
+        fillers++;
+      end
+    for (int i = 0; i < 7; i++)
+      plan_read(start + 5 + i, records[i], 1'b0);
+    plan_read(start + 34, records[7], 1'b0);
+    if (ninth)
+      plan_read(start + 40, records[8], 1'b0);
+    play_plan(start);
+    idle(20);
+    expect_change(REG_UNTRACKED_MARKS, marks, want_marks, what);
+    expect_change(REG_CPL_UNMATCHED, unmatched, fillers, what);
+    backend.deliver = 1'b1;
+    backend.demand_latency_min = backend.latency_min;
+    backend.demand_latency_max = backend.latency_max;
+  endtask
+
+  // A read takes the feedback counts of regions region - 2 to region + 2 inside 0 to 2^36 - 1
+  // only. The far regions take the first slots of the ring, 16 regions in all fill it, and
+  // after the read as many new regions take the far regions' slots again and drop their counts.
+  task automatic feedback_window_ends(logic [35:0] read_region, logic [35:0] far_region, int far_count);
+    string       what = $sformatf("feedback window, read in region %0h, counts in %0d region(s) from %0h", read_region,
+                                  far_count, far_region);
+    logic [31:0] dropped;
+    restart_case($sformatf("range ends: %s", what));
+    axi_read_value(REG_FB_DROPPED, dropped);
+
+    // far regions first, then fill the ring
+    for (int i = 0; i < far_count; i++)
+      send_feedback({far_region + 36'(i), 4'h9}, FB_UNUSED);
+    for (int i = far_count; i < 16; i++)
+      send_feedback(40'h00_C300_0000 + 40'(i) * 40'h100, FB_UNUSED);
+    idle(16 + 40);
+
+    // the read, then new regions into the far regions' slots
+    host_read(line_of({read_region, 4'h5}, 0), 1'b1);
+    idle(20);
+    for (int i = 0; i < far_count; i++)
+      send_feedback(40'h00_C3F0_0000 + 40'(i) * 40'h100, FB_UNUSED);
+    idle(10);
+    expect_change(REG_FB_DROPPED, dropped, far_count, what);
+  endtask
+
+  // A stream whose next page lies past either end of the page range leaves no carry entry, so
+  // a read of the page at the other end is of class new and gives no candidate.
+  task automatic carry_key_ends(bit descending);
+    logic [39:0] pages[3];
+    logic [39:0] other_end;
+    logic [39:0] wrong;
+    string       what;
+    int          sent_before;
+    if (descending) begin
+      pages = '{40'd2, 40'd1, 40'd0};
+      other_end = 40'hFF_FFFF_FFFF;
+      wrong = 40'hFF_FFFF_FFDF;
+    end else begin
+      pages = '{40'hFF_FFFF_FFFD, 40'hFF_FFFF_FFFE, 40'hFF_FFFF_FFFF};
+      other_end = 40'd0;
+      wrong = 40'd32;
+    end
+    what = $sformatf("carry key, stream from %h to %h, then a read of %h", pages[0], pages[2], other_end);
+    restart_case($sformatf("range ends: %s", what));
+    sent_before = sent_order.size();
+    foreach (pages[i]) begin
+      host_read(line_of(pages[i], 0), 1'b1);
+      idle(7);
+    end
+    read_candidates(other_end, 0, what);
+    idle(10);
+    if (sent_order.size() != sent_before)
+      fail($sformatf("%s: left on pf_*:%s, expected none (a wrapped carry gives %h)", what,
+                     pages_with_priority(sent_before), wrong));
+  endtask
+
+  // A difference in the stride history is taken over the whole page range, so pages at both
+  // ends are never one stride apart.
+  task automatic history_difference_ends();
+    logic [39:0] pages[3] = '{40'hFF_FFFF_FFCE, 40'd100, 40'd250};
+    string       what = "stride history, reads of 2^40 - 50, 100 and 250";
+    logic [31:0] candidates;
+    int          sent_before;
+    restart_case($sformatf("range ends: %s", what));
+    sent_before = sent_order.size();
+    axi_read_value(REG_CANDIDATES, candidates);
+    foreach (pages[i]) begin
+      host_read(line_of(pages[i], 0), 1'b1);
+      idle(2);
+    end
+    idle(12);
+    expect_change(REG_CANDIDATES, candidates, 0, what);
+    if (sent_order.size() != sent_before)
+      fail($sformatf("%s: left on pf_*:%s, expected none (a wrapped difference gives page 400)", what,
+                     pages_with_priority(sent_before)));
+  endtask
+
+  task automatic queue_ends_cases();
+    fill_timeout = 4096;
+    removed_request_place();
+    removed_record_place(1'b1, 1'b1);
+    removed_record_place(1'b0, 1'b0);
+    removed_record_place(1'b0, 1'b1);
+    feedback_window_ends(36'h0, 36'hF_FFFF_FFFF, 1);
+    feedback_window_ends(36'h1, 36'hF_FFFF_FFFF, 1);
+    feedback_window_ends(36'hF_FFFF_FFFE, 36'h0, 1);
+    feedback_window_ends(36'hF_FFFF_FFFF, 36'h0, 2);
+    carry_key_ends(1'b1);
+    carry_key_ends(1'b0);
+    history_difference_ends();
+    settle(2000);
+  endtask
+
+  task automatic test_queue_ends();
+    fill_timeout = 4096;
+    backend.latency_min = 100;
+    backend.latency_max = 180;
+    backend.demand_latency_min = 100;
+    backend.demand_latency_max = 180;
+    backend.ready_mode = 0;
+    start_run();
+    queue_ends_cases();
+    check_counters();
+    print_counters();
+  endtask
+
   task automatic test_directed();
     fill_timeout = 1024;
     backend.latency_min = 100;
@@ -3629,6 +3884,11 @@ module buea_pfe_tb;
     directed_distance_floor();
     check_counters();
     print_counters();
+
+    // queue and range ends, each after a reset
+    queue_ends_cases();
+    check_counters();
+    print_counters();
   endtask
 
   // run selection
@@ -3650,6 +3910,7 @@ module buea_pfe_tb;
       "registers": test_registers();
       "replays": test_replays();
       "directed": test_directed();
+      "queue_ends": test_queue_ends();
       default: fail($sformatf("unknown test %s", test));
     endcase
     idle(4);
