@@ -243,6 +243,13 @@ table's proof does not close, and a random-simulation miter checks that change i
 release sources are taken from git and renamed, so the checks need the repository's history.
 You run them all with ``make formal``, which is part of CI.
 
+The issue queue and the demand-record queue later changed their behaviour: a removed entry
+frees its slot at once, each queue keeps the order of arrival in an age matrix, and an
+arriving entry takes the lowest free slot. The release copies of both queues get the same
+change from a patch before the comparison (``model/formal/issue_queue_mends.patch``,
+``model/equiv/dedupe_queue_mends.patch``), written in the release's own style, so the proofs
+still compare the timing changes alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 22 50
@@ -264,7 +271,9 @@ You run them all with ``make formal``, which is part of CI.
      - The age class of each way is decided from equalities against the read time less one,
        registered in S2, instead of a 20-bit subtract after the statistics macro. The
        unchanged submodules and the SRAM wrappers are cut from both copies, which the target
-       checks against the release before it runs.
+       checks against the release before it runs. ``pfe_stream_update``,
+       ``pfe_stride_history`` and ``pfe_feedback_table`` took the end-of-range mends, so
+       they are held to the mend commit instead, and to the release before it.
    * - ``pfe_dedupe_table`` with ``pfe_dedupe_demand_queue``, ``pfe_dedupe_marks`` and
        ``pfe_dedupe_timers``
      - ``equiv-dedupe``, simulated only (``formal-dedupe``, 1, does not close)
@@ -294,8 +303,9 @@ listed here in the order used below:
 #. Added registers: the registered D2 row equals the release's row read from the valid flops,
    the one-hot ways follow their encoded copies, and the split subtract holds the low half of
    the release's difference and the high halves of its operands.
-#. Queue: the shared registers, the head's one-hot copy, and a head that is not valid only on
-   an empty queue, where it sits on the tail.
+#. Queue: the shared registers, a one-hot head with the design's registered index, the head as
+   the oldest record, a head that is not valid only on an empty queue, and an age order that
+   is total and transitive over the valid records.
 #. Marks: the shared registers.
 #. Rows: each record's row equals the valid flops of its set.
 #. Table: every other shared register, the valid flops among them.
