@@ -317,11 +317,12 @@ in the same cycle, and asserts its own group. The first relation to fail would f
 task, so the tasks together cover every cycle after the reset. The rows task asserts the
 relation for one free set (``probe_set``), which proves it for all 128 sets.
 
-This proof does not close. The timers, issue queue, added registers, queue, marks and ports
-tasks pass in 30 seconds to 10 minutes each, but the rows and table tasks did not finish in
-12 minutes each, and the bounded run of the mutant below did not finish its step 5 in
-10 minutes. The queue and added-register tasks were run with the assumptions of the cycle
-before alone. ``make formal-dedupe`` runs the tasks in the order of the list and
+This proof does not close. On the RTL with the queue mends, the timers, issue queue, added
+registers, marks and ports tasks pass, but the queue task did not finish in 30 minutes (it
+passed in under 10 before the mends, with ring pointers in place of the age matrix). The rows
+and table tasks did not finish in 12 minutes each on the RTL before the mends and were not run
+after them, and the bounded run of the mutant below did not finish its step 5 in 10 minutes.
+The queue and added-register tasks were run with the assumptions of the cycle before alone. ``make formal-dedupe`` runs the tasks in the order of the list and
 then the mutant, and it is not part of ``make formal``. Its mutant is the one of
 ``equiv-dedupe``.
 

@@ -245,7 +245,8 @@ module pfe_dedupe_table_equiv
 
   always_comb begin
     queue_related = u_release.u_demand_queue.head_onehot == u_design.u_demand_queue.head_onehot;
-    queue_related &= $onehot(u_design.u_demand_queue.head_onehot);
+    queue_related &= u_design.u_demand_queue.head_onehot != 8'b0;
+    queue_related &= (u_design.u_demand_queue.head_onehot & (u_design.u_demand_queue.head_onehot - 8'd1)) == 8'b0;
     queue_related &= u_release.u_demand_queue.head_index == u_design.u_demand_queue.head_index;
     queue_related &= !(|(u_design.u_demand_queue.entry_valid
                          & u_design.u_demand_queue.entry_older[u_design.u_demand_queue.head_index]));
