@@ -53,19 +53,21 @@ signoff-early: $(BUILD)/flow/placed.odb
 ci: grades-check formal signoff-function flow-ci signoff-early
 
 # every stage to GDS and the views, then the whole sign-off, the views' read-back and the own checks
-# Both grades' sign-off runs and the own checks run side by side, each with its own log, and the
-# read-back follows the sign-off runs that it times against. Each part runs even when another
-# fails, and the target fails if any part failed.
+# Both grades' sign-off runs go side by side, each with its own log, and then the read-back, which
+# times against them, beside the own checks. The own checks wait for the sign-off runs because
+# their MBIST simulation build ran past its 20 minutes beside them. Each part runs even when
+# another fails, and the target fails if any part failed.
 signoff: finish views
 	@mkdir -p $(BUILD)/signoff; failed=""; \
-	  echo "make signoff: buea_pfe, buea_pfe_950 and the own checks side by side, logs in $(BUILD)/signoff"; \
+	  echo "make signoff: buea_pfe and buea_pfe_950 side by side, logs in $(BUILD)/signoff"; \
 	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe \
 	    > $(BUILD)/signoff/buea_pfe.log 2>&1 & product=$$!; \
 	  signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe_950 \
 	    > $(BUILD)/signoff/buea_pfe_950.log 2>&1 & grade=$$!; \
-	  $(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
 	  wait $$product || failed="$$failed buea_pfe"; cat $(BUILD)/signoff/buea_pfe.log; \
 	  wait $$grade || failed="$$failed buea_pfe_950"; cat $(BUILD)/signoff/buea_pfe_950.log; \
+	  echo "make signoff: the views' read-back and the own checks side by side"; \
+	  $(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
 	  $(MAKE) views-check || failed="$$failed views-check"; \
 	  wait $$own || failed="$$failed own-checks"; cat $(BUILD)/signoff/own-checks.log; \
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
