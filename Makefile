@@ -53,22 +53,12 @@ signoff-early: $(BUILD)/flow/placed.odb
 ci: grades-check formal signoff-function flow-ci signoff-early
 
 # every stage to GDS and the views, then the whole sign-off, the views' read-back and the own checks
-# Both grades' sign-off runs go side by side, each with its own log, and then the read-back, which
-# times against them, beside the own checks. The own checks wait for the sign-off runs because
-# their MBIST simulation build ran past its 20 minutes beside them. Each part runs even when
-# another fails, and the target fails if any part failed.
+# Each part runs even when one before it fails, and the target fails if any part failed.
 signoff: finish views
-	@mkdir -p $(BUILD)/signoff; failed=""; \
-	  echo "make signoff: buea_pfe and buea_pfe_950 side by side, logs in $(BUILD)/signoff"; \
-	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe \
-	    > $(BUILD)/signoff/buea_pfe.log 2>&1 & product=$$!; \
-	  signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe_950 \
-	    > $(BUILD)/signoff/buea_pfe_950.log 2>&1 & grade=$$!; \
-	  wait $$product || failed="$$failed buea_pfe"; cat $(BUILD)/signoff/buea_pfe.log; \
-	  wait $$grade || failed="$$failed buea_pfe_950"; cat $(BUILD)/signoff/buea_pfe_950.log; \
-	  echo "make signoff: the views' read-back and the own checks side by side"; \
-	  $(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
+	@failed=""; \
+	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe || failed="$$failed buea_pfe"; \
+	  signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/buea_pfe_950 || failed="$$failed buea_pfe_950"; \
 	  $(MAKE) views-check || failed="$$failed views-check"; \
-	  wait $$own || failed="$$failed own-checks"; cat $(BUILD)/signoff/own-checks.log; \
+	  $(MAKE) own-checks CHECKS_DB=$(BUILD)/backend/final.odb || failed="$$failed own-checks"; \
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	  echo "make signoff: every part passed"
