@@ -8,9 +8,9 @@ to place it, connect its clock, reset and power, close timing at its ports, and 
 chains and memory BIST. Ports and registers are specified in the Buea-PFE interface document.
 
 Figures below were measured on the final database of run R3 (``build/r3/backend/final.odb``),
-which sign-off passed, except where a section names run REL13, the layout of release 1.2. The
-outline, pins and abstract did not change between them, and the power, spare cell and MBIST
-figures are REL13's. A later run moves the figures, so take them from its own views.
+which sign-off passed, except where a section names run REL13 or REL14, the layouts of releases
+1.2 and 1.3. The outline, pins and abstract did not change between them. A later run moves the
+figures, so take them from its own views.
 
 Hand-off views
 ==============
@@ -153,7 +153,8 @@ The static IR drop that sign-off measures is fed at the block's M9 pins and cove
 grid from those pins down to the cells. The drop in your grid and bumps down to the M9 pins adds
 to it, and the sum must stay within the specification's 3% (18.9 mV) per rail. Your share in
 each mode is therefore 3% less the block's figure in that mode. The figures below are from the
-final database of run REL13 (release 1.2):
+final database of run REL14 (release 1.3), except the MBIST row at 850 MHz, which was measured on
+run REL13 (release 1.2) and not again:
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +165,19 @@ final database of run REL13 (release 1.2):
      - measured by
      - your share
    * - func, 850 MHz
-     - 0.93% (6.52 mV at 0.7 V)
+     - 0.80% (5.57 mV at 0.7 V)
      - sign-off ``ir``, TT
-     - 2.07%
+     - 2.20%
    * - func, 950 MHz
-     - 1.04% (7.28 mV at 0.7 V)
+     - 0.88% (6.19 mV at 0.7 V)
      - sign-off ``ir``, TT
-     - 1.96%
-   * - MBIST, 850 MHz
+     - 2.12%
+   * - MBIST, 850 MHz (REL13)
      - 0.67% on ``VDD``, 0.99% (6.26 mV) on ``VSS``
      - own MBIST check, SS
      - 2.01% (12.6 mV)
    * - MBIST, 950 MHz
-     - 0.75% on ``VDD``, 1.10% (6.96 mV) on ``VSS``
+     - 0.74% on ``VDD``, 1.10% (6.96 mV) on ``VSS``
      - own MBIST check, SS
      - 1.90% (11.9 mV)
    * - shift, 100 MHz
@@ -186,7 +187,7 @@ final database of run REL13 (release 1.2):
 
 Take your share from the 950 MHz rows, which then hold at both grades, since the drops rise
 with the clock. MBIST is the mode that leaves you least, on ``VSS`` at the tag macro of way 0
-in the upper arm. Plan your grid for 1.9% (11.9 mV) of drop in MBIST and 1.96% in func. The
+in the upper arm. Plan your grid for 1.9% (11.9 mV) of drop in MBIST and 2.12% in func. The
 register file grid of release 1.2 stacks every macro's supply to the M8 straps, and the block's
 own MBIST check now counts each macro once, which together turned release 1.1's 3.0 mV share in
 MBIST into the figure above (``runs/register-file-supply.rst``). Shift was not analysed. It runs at 100 MHz, a

@@ -190,6 +190,18 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; no judged DRC marker in five draws
      - 12,231.8 routed (53.1%)
      - ``release-1.2.rst``, ``layout-rel13.rst``
+   * - REL14
+     - 90b663f
+     - clean clone: every stage from synthesis with the mended RTL, views, ``SIGNOFF PASS`` of
+       both grades with ``--release``, own checks and read-back passing (parts run one at a
+       time after the first ``make signoff`` ran out of memory)
+     - +0.23 after the ECO (-22.5 before it; sign-off: +0.23 at 950 MHz, +124.2 at 850 MHz)
+     - 0
+     - +7.70 at FF
+     - 0
+     - 0 router violations; no judged DRC marker in sign-off's draw
+     - 12,348.2 routed (53.4%)
+     - ``release-1.3.rst``, ``queue-and-range-mends.rst``
 
 Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
 
@@ -216,3 +228,5 @@ Other records:
   in the own check's counting, and the figures before and after the fix.
 - ``spare-cells.rst``: the spare groups, their area, reach and checks.
 - ``drc-windows-rel13.rst``: DRC draws on run REL13's layout and the windows that they cover.
+- ``queue-and-range-mends.rst``: the five faults of release 1.2's queues and range ends, their
+  mends, the bench cases that show them, and the proofs compared with the mended release copies.

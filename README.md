@@ -8,35 +8,36 @@ ASAP7 block with 20 SRAM macros, scan and memory BIST, at 850 MHz (SS, 0.63 V, 1
 L-shaped outline whose notch holds the DRAM-cache controller. A 950 MHz speed grade is timed on
 the same layout.
 
-![Routed layout of run REL13: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), the 62 spare cell groups marked in red, routing muted](runs/layout.png)
+![Routed layout of run REL14: the L-shaped outline with the notch at the upper right, the 20 register file macros outlined and labelled by unit (S0 to S7 tag and statistics, D0 to D3 dedupe), the 62 spare cell groups marked in red, routing muted](runs/layout.png)
 
-**Release 1.2** is commit `09c3b27`, **signed off** at 850 MHz and at the 950 MHz grade (`clk`
-1.052 ns) on one new layout (run REL13, `runs/release-1.2.rst`, `runs/signoff-rel13.txt`). It
-keeps the RTL frozen at `a8ab3fc` and the testbench of release 1.1, and changes the layout
-only: 62 groups of spare cells, so that a functional change can be made on the metal layers
-alone (`runs/spare-cells.rst`), and a register file grid that stacks each macro's supply to the
-M8 straps, with the own MBIST IR check corrected to count each macro once
-(`runs/register-file-supply.rst`). MBIST now leaves the chip 1.9% (11.9 mV) of the 3% IR budget at
-the grade, against 3.0 mV in release 1.1. `make signoff` in a fresh clone with an empty build
-folder rebuilt every stage and the views, and both `signoff run --release` configurations ended
-in `SIGNOFF PASS` with `signoff/pending` empty; the read-back and the own checks are in the
-release record. The layout's closure is in `runs/layout-rel13.rst`.
+**Release 1.3** is commit `3b35d29`, **signed off** at 850 MHz and at the 950 MHz grade (`clk`
+1.052 ns) on a new layout of mended RTL (run REL14, `runs/release-1.3.rst`,
+`runs/signoff-rel14.txt`). The RTL of commit `90b663f` mends five faults at the ports: a request
+or demand record removed from the middle of the issue queue or the demand-record queue now frees
+its place at once (each queue keeps the order of arrival in an age matrix), and the feedback
+window, the carry key and the stride-history difference no longer wrap round the ends of the
+region or page range. The bench has a case for each, seen to fail on release 1.2's RTL
+(`runs/queue-and-range-mends.rst`). The mends were laid out anew from synthesis with the flow
+of release 1.2, so no ECO script or metal patch of release 1.2's database exists. Both
+`signoff run --release` configurations ended in `SIGNOFF PASS` with `signoff/pending` empty, the
+views' read-back in `READBACK PASS` and the own checks in `OWN CHECKS PASS`. The parts of
+`make signoff` did not all pass in one invocation: the release record says which ran where.
 
-**Release 1.1** is commit `a68cdd9`, signed off at both grades on the layout of run REL12
-(`runs/release-1.1.rst`). **Release 1.0** is commit `1047e8c`, signed off at 850 MHz (run REL,
-`runs/release-1.0.rst`).
+**Release 1.2** is commit `09c3b27` (run REL13, `runs/release-1.2.rst`), **release 1.1** is
+commit `a68cdd9` (run REL12, `runs/release-1.1.rst`), both signed off at both grades, and
+**release 1.0** is commit `1047e8c`, signed off at 850 MHz (run REL, `runs/release-1.0.rst`).
 
-Figures below are from run REL13 (commit `09c3b27`) except where a row names another run.
-Power, IR drop and the paths that touch a macro rest on the abstract, typical-only register file
-model and are estimates.
+Figures below are from run REL14 (RTL `90b663f`, flow and checks at `3b35d29`) except where
+a row names another run. Power, IR drop and the paths that touch a macro rest on the abstract,
+typical-only register file model and are estimates.
 
-| 950 MHz grade, run REL13 | figure |
+| 950 MHz grade, run REL14 | figure |
 |---|---|
-| setup slack at SS (`func`, `mbist`) | +0.36 ps |
-| hold slack at FF, every mode | +5.48 ps |
+| setup slack at SS (`func`, `mbist`) | +0.23 ps |
+| hold slack at FF, every mode | +7.70 ps |
 | power in `func` at the workload, TT | 83.4 mW |
-| static IR drop in `func` (sign-off); in MBIST on `VDD` and `VSS` (own check) | 1.04%; 0.75% and 1.10% |
-| cells; utilization over the core L | 83,576 placed, 510 SLVT (0.6%); 53.1%, the product's layout |
+| static IR drop in `func` (sign-off); in MBIST on `VDD` and `VSS` (own check) | 0.88%; 0.74% and 1.10% |
+| cells; utilization over the core L | 84,138 placed, 481 SLVT (0.6%); 53.4%, the product's layout |
 
 | target | specification | measured (850 MHz product) | run |
 |---|---|---|---|
@@ -46,54 +47,56 @@ model and are estimates.
 | MBIST March C- on 20 macros | under 20,000 cycles | 2,566 cycles on RTL and on the routed netlist | `test=mbist`; sign-off `gatesim` (24 of 24) |
 | MBIST result per macro over AXI4-Lite | the faulty macro only | stuck-at in macro 6 and coupling fault in macro 11 give `BIST_RESULT` 0x840; stuck-at in macro 18 gives bit 18 | `test=mbist` with `sram_fault`, RTL and routed netlist |
 | outline | 2:1 box, die area at most 44,430 um2 (a goal of the sign-off limits) | 298.08 x 149.04 um, 44,425.8 um2 box, core L 33,627.8 um2 | sign-off `goals`, `make own-checks` |
-| utilization over the core L | 53% | 53.1% (cells and taps 12,231.8 um2, spare cells and ties 111.2 um2 of them, macros 5,617.9 um2) | `make own-checks` |
-| core clock at SS, setup | 1,176 ps, slack not negative | +124.4 ps in `func` and `mbist` (+0.36 ps at the grade's 1,052 ps) | sign-off `slack` |
-| hold, every mode and corner | slack not negative; the block keeps 5 ps at FF for flat timing at the chip | +5.48 ps worst (FF, every mode) | sign-off `slack` |
-| clock-pin slew at TT | at most 60 ps | 54.4 ps at register and macro clock pins (sign-off); 55.4 ps at every pin of the tree, clock gates included (views) | sign-off `clocks`, `make views` |
+| utilization over the core L | 53% | 53.4% (cells and taps 12,348.2 um2, spare cells and ties 111.2 um2 of them, macros 5,617.9 um2) | `make own-checks` |
+| core clock at SS, setup | 1,176 ps, slack not negative | +124.2 ps in `func` and `mbist` (+0.23 ps at the grade's 1,052 ps) | sign-off `slack` |
+| hold, every mode and corner | slack not negative; the block keeps 5 ps at FF for flat timing at the chip | +7.70 ps worst (FF, every mode) | sign-off `slack` |
+| clock-pin slew at TT | at most 60 ps | 35.3 ps at register and macro clock pins (sign-off); 55.0 ps at every pin of the tree, clock gates included (views) | sign-off `clocks`, `make views` |
 | slew and capacitance | within the Liberty limits (320 ps) | no violation in any mode at SS, TT or FF | sign-off `electrical` |
-| SLVT cells | at most 28% | 0.6% (510 of 83,576) | `make own-checks` |
-| scan chains | 12, lengths within 5% | 12 of 903 to 904 flops (0.1%); all 10,841 scan flops shift through | `make own-checks` |
-| power in `func` at the workload | no target | 74.9 mW at TT, of which 48.5 mW in the macros | sign-off `power` |
-| static IR drop | at most 3% per rail; the block keeps to 1.5% in MBIST, half the budget | 0.93% (6.52 mV) in `func`; in MBIST at the grade's clock 0.75% (4.73 mV) on `VDD`, 1.10% (6.96 mV) on `VSS` | sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn, nor in five draws covering 218 of the 366 windows over the L; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/drc-windows-rel13.rst` |
+| SLVT cells | at most 28% | 0.6% (481 of 84,138) | `make own-checks` |
+| scan chains | 12, lengths within 5% | 12 of 912 to 913 flops (0.1%); all 10,952 scan flops shift through | `make own-checks` |
+| power in `func` at the workload | no target | 74.9 mW at TT, of which 48.4 mW in the macros | sign-off `power` |
+| static IR drop | at most 3% per rail; the block keeps to 1.5% in MBIST, half the budget | 0.80% (5.57 mV) in `func`; in MBIST at the grade's clock 0.74% (4.65 mV) on `VDD`, 1.10% (6.96 mV) on `VSS` | sign-off `ir`, `make own-checks` |
+| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows of sign-off's draw (seed 0); LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/release-1.3.rst` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
-| cells | about 50,000 (estimate) | 71,621 logic cells, 85,794 after synthesis, 10,843 registers; 83,576 placed, 806 of them spare cells in 62 groups | sign-off `size`, `placement` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at both grades (one further mutant proved equivalent); seeds 3 and 17 give 27 and 26 of 30 | sign-off `mutants`; `runs/mutants-seeds-1.1.rst` |
+| cells | about 50,000 (estimate) | 72,233 logic cells, 86,549 after synthesis, 10,954 registers; 84,138 placed, 806 of them spare cells in 62 groups | sign-off `size`, `placement` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at both grades (one further mutant proved equivalent); on release 1.1's RTL, seeds 3 and 17 gave 27 and 26 of 30 | sign-off `mutants`; `runs/mutants-seeds-1.1.rst` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model, the Murphi models of the dedupe
 messages and of both pipelines (`make model`), the proofs in `make formal` (the dedupe table's
-read slot, and the issue queue, intake and stream table against release 1.0), the full-size RTL,
+read slot, and the issue queue, intake and stream table against release 1.0, with the queue
+mends applied to the release's copy), the full-size RTL,
 the self-checking testbench (12 runs, all passing at both grades), constraints for `func`,
 `shift` and `mbist` at each grade, the flow from RTL to GDS on the L-shaped floorplan at the
 specification's outline (spare cells, placement, clock tree, hold repair in all three modes,
 routing, fill, a scripted ECO whose closing report equals sign-off's timing), the register file
 supply in MBIST (review case DR-18), the hand-off views with their read-back for each grade,
-the own checks, and releases 1.0, 1.1 and 1.2.
+the own checks, releases 1.0, 1.1 and 1.2, and release 1.3 with the queue and range-end mends
+and a bench case for each.
 
 Open, and not failing any check:
-- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL13's layout five draws ran,
-  all with no judged marker, and reached 218 of the 366 windows over the L; the other
-  draws of the ten planned were not run (`runs/drc-windows-rel13.rst`). The routing check held
-  nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
-- The grade's setup margin is +0.36 ps at SS.
-- Sign-off's clock-pin slew at TT rose from 34.1 ps (release 1.1) to 54.4 ps; it is under the
-  60 ps limit, and where on the tree it rose was not traced.
-- The dedupe table's changes are simulated, not proved, equal to release 1.0's: the split proof
-  (`make formal-dedupe`) closes six of its eight tasks, and the rows and table tasks do not
-  finish (Timing equivalence proofs in the models chapter).
-- No metal-only change has been made with the spare cells, so their use rests on the
-  integration notes, not on a run.
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL14's layout only sign-off's
+  own draw (seed 0) ran, with no judged marker. The five draws that reached 218 of the 366
+  windows over the L were made on REL13's layout (`runs/drc-windows-rel13.rst`). The routing
+  check held nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
+- The grade's setup margin is +0.23 ps at SS, on the stream table's lookup.
+- The dedupe table's changes are simulated, not proved, equal to release 1.0's: on the mended
+  RTL the split proof (`make formal-dedupe`) closes five of its eight tasks, the queue task did
+  not finish in 30 minutes, and the rows and table tasks, which did not finish before the
+  mends, were not run (Timing equivalence proofs in the models chapter).
+- No metal-only change has been made with the spare cells (the mends of release 1.3 were laid
+  out anew), so their use rests on the integration notes, not on a run.
 - The register file macro has an abstract, typical-only model, so power, IR drop, the macro
   clock arrival and the paths that touch a macro are estimates. The IR drop in shift was not
   analysed.
 - Mutant survivors: the default draw's one survivor (an MBIST read enable stuck at 1) cannot
-  show at the ports. On seeds 3 and 17, one survivor in the demand queue's head search is not
-  traced to the ports, and the others are argued equivalent, not proved
-  (`runs/mutants-seeds-1.1.rst`).
+  show at the ports. On seeds 3 and 17, drawn on release 1.1's RTL, one survivor in the demand
+  queue's head search, which the mends rewrote, was not traced to the ports, and the others are
+  argued equivalent, not proved (`runs/mutants-seeds-1.1.rst`). The seeds were not drawn again
+  on the mended RTL.
 - The reference model works at page level without time, so the expected outcomes of the victim,
   mark and scrub cases come from the specification's rules, not from the model.
 - The review table gives the full-load limit of the dedupe filter (DR-14): with more than 64
@@ -122,7 +125,7 @@ package `rumur` for `make model`.
 | `make views-check` | reads every view back and times each grade's SDC against that grade's sign-off run |
 | `make eco` | the timing ECO, from the routed database to the final one |
 | `make own-checks` | outline, pins, chains and spare cells, scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
-| `make signoff` | every stage from a clean checkout, the views, `signoff --release` of both grades, the views' read-back and the own checks; each part runs even when one before it fails, and the target then fails |
+| `make signoff` | every stage from a clean checkout, the views, `signoff --release` of both grades, the views' read-back and the own checks, one at a time; each part runs even when one before it fails, and the target then fails |
 | `make report-endpoints` | the ten worst setup endpoints at SS with unit and logic depth |
 
 Documents are in `doc/` (start at `doc/index.rst`), run records in `runs/`.
