@@ -199,7 +199,7 @@ and taps, without the 5,617.9 um2 of macros.
      - 0
      - +7.70 at FF
      - 0
-     - 0 router violations; no judged DRC marker in sign-off's draw
+     - 0 router violations; no judged DRC marker in five draws
      - 12,348.2 routed (53.4%)
      - ``release-1.3.rst``, ``queue-and-range-mends.rst``
 
@@ -228,5 +228,6 @@ Other records:
   in the own check's counting, and the figures before and after the fix.
 - ``spare-cells.rst``: the spare groups, their area, reach and checks.
 - ``drc-windows-rel13.rst``: DRC draws on run REL13's layout and the windows that they cover.
+- ``drc-windows-rel14.rst``: DRC draws on run REL14's layout and the windows that they cover.
 - ``queue-and-range-mends.rst``: the five faults of release 1.2's queues and range ends, their
   mends, the bench cases that show them, and the proofs compared with the mended release copies.

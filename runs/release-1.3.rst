@@ -151,5 +151,5 @@ SS, 24.9 ps from the view against sign-off's 25.1 ps (limit 0.5 ps)::
 Not run
 -------
 
-Only sign-off's own DRC draw (seed 0) ran on REL14's layout. The extra draws that covered 218 of
-the 366 windows over the L were made on REL13's layout and say nothing of this one.
+Of the DRC draws, seeds 0 to 4 ran on REL14's layout with no judged marker and reached 220 of
+the 366 windows over the L (``runs/drc-windows-rel14.rst``). Seeds 5 to 9 were not run.

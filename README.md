@@ -56,7 +56,7 @@ typical-only register file model and are estimates.
 | scan chains | 12, lengths within 5% | 12 of 912 to 913 flops (0.1%); all 10,952 scan flops shift through | `make own-checks` |
 | power in `func` at the workload | no target | 74.9 mW at TT, of which 48.4 mW in the macros | sign-off `power` |
 | static IR drop | at most 3% per rail; the block keeps to 1.5% in MBIST, half the budget | 0.80% (5.57 mV) in `func`; in MBIST at the grade's clock 0.74% (4.65 mV) on `VDD`, 1.10% (6.96 mV) on `VSS` | sign-off `ir`, `make own-checks` |
-| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows of sign-off's draw (seed 0); LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/release-1.3.rst` |
+| DRC and LVS | clean | 0 router violations; no judged DRC marker on the 90 windows drawn, nor in five draws covering 220 of the 366 windows over the L; LVS by tracing metal to cell pins (no LVS deck for the kit) | sign-off `routing`, `drc`, `lvs`; `runs/drc-windows-rel14.rst` |
 | MBIST collars | at most one 2:1 mux on any SRAM input, only fanout on read data | all 20 macros pass on the final netlist | `make own-checks` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
 | cells | about 50,000 (estimate) | 72,233 logic cells, 86,549 after synthesis, 10,954 registers; 84,138 placed, 806 of them spare cells in 62 groups | sign-off `size`, `placement` |
@@ -78,9 +78,9 @@ the own checks, releases 1.0, 1.1 and 1.2, and release 1.3 with the queue and ra
 and a bench case for each.
 
 Open, and not failing any check:
-- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL14's layout only sign-off's
-  own draw (seed 0) ran, with no judged marker. The five draws that reached 218 of the 366
-  windows over the L were made on REL13's layout (`runs/drc-windows-rel13.rst`). The routing
+- Sign-off's DRC deck draws 90 of the die's 450 windows a run. On REL14's layout five draws
+  (seeds 0 to 4) ran, all with no judged marker, and reached 220 of the 366 windows over the L;
+  seeds 5 to 9 were not run (`runs/drc-windows-rel14.rst`). The routing
   check held nets with the trunk rule to the LEF's spacing, not to the rule's double spacing.
 - The grade's setup margin is +0.23 ps at SS, on the stream table's lookup.
 - The dedupe table's changes are simulated, not proved, equal to release 1.0's: on the mended
