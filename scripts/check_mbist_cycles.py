@@ -6,6 +6,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -22,12 +23,16 @@ def fail_now(message):
 
 def run(command, log, timeout):
     print(f"check_mbist_cycles: running {command[0]} (log {log})")
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        fail_now(f"{command[0]} ran past {timeout} s")
-    return result.returncode
+    # Stop the whole process group on a time-out, or the compiler that make started runs on.
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                   start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail_now(f"{command[0]} ran past {timeout} s")
 
 
 # Build the testbench with Verilator and run its MBIST test
@@ -39,11 +44,17 @@ def own_run(build):
         design = json.load(handle)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
+    # Start from an empty folder, since a build stopped part way can leave a truncated object
+    shutil.rmtree(os.path.join(build, "obj"), ignore_errors=True)
     os.makedirs(build, exist_ok=True)
     sources = design["files"] + ["tb/cells/ICGx1_ASAP7_75t_L.sv"] + bench["files"]
     binary = os.path.join(build, "obj", bench["top"])
+
+    # Compile the model without optimization. The bench's main initial block becomes one C++ function
+    # of about 1.3 million lines, which gcc took over 25 minutes to optimize at Verilator's default -Os.
     code = run(["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                "-Wno-style", "-Wno-UNOPTFLAT", "--top-module", bench["top"], "--Mdir", os.path.join(build, "obj"),
+                "-Wno-style", "-Wno-UNOPTFLAT", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+                "--top-module", bench["top"], "--Mdir", os.path.join(build, "obj"),
                 "-o", bench["top"]] + sources, os.path.join(build, "build.log"), 1200)
     if code != 0 or not os.path.isfile(binary):
         fail_now(f"bench build failed, see {build}/build.log")
