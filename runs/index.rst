@@ -202,6 +202,18 @@ and taps, without the 5,617.9 um2 of macros.
      - 0 router violations; no judged DRC marker in five draws
      - 12,348.2 routed (53.4%)
      - ``release-1.3.rst``, ``queue-and-range-mends.rst``
+   * - REL15
+     - 90b663f
+     - ``make signoff`` in one invocation from a clean clone of commit abbcc22: every stage from
+       synthesis, views, ``SIGNOFF PASS`` of both grades with ``--release``, read-back and own
+       checks passing; every stage's figures equal REL14's
+     - +0.23 after the ECO (-22.5 before it; sign-off: +0.23 at 950 MHz, +124.2 at 850 MHz)
+     - 0
+     - +7.70 at FF
+     - 0
+     - 0 router violations; no judged DRC marker on seed 0
+     - 12,348.2 routed (53.4%)
+     - ``make-signoff-rel15.rst``
 
 Setup figures of runs G0 and later are at the 950 MHz grade (``clk`` 1,052 ps).
 
@@ -231,3 +243,5 @@ Other records:
 - ``drc-windows-rel14.rst``: DRC draws on run REL14's layout and the windows that they cover.
 - ``queue-and-range-mends.rst``: the five faults of release 1.2's queues and range ends, their
   mends, the bench cases that show them, and the proofs compared with the mended release copies.
+- ``make-signoff-rel15.rst``: ``make signoff`` in one invocation from a clean clone, and the
+  MBIST cycle check's bench build before and after it was compiled without optimization.

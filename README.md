@@ -20,16 +20,18 @@ region or page range. The bench has a case for each, seen to fail on release 1.2
 (`runs/queue-and-range-mends.rst`). The mends were laid out anew from synthesis with the flow
 of release 1.2, so no ECO script or metal patch of release 1.2's database exists. Both
 `signoff run --release` configurations ended in `SIGNOFF PASS` with `signoff/pending` empty, the
-views' read-back in `READBACK PASS` and the own checks in `OWN CHECKS PASS`. The parts of
-`make signoff` did not all pass in one invocation: the release record says which ran where.
+views' read-back in `READBACK PASS` and the own checks in `OWN CHECKS PASS`. At commit
+`abbcc22`, whose MBIST cycle check compiles the bench's model without optimization, `make signoff`
+on a clean clone passed every part in one invocation of 319 minutes and repeated REL14's figures
+(run REL15, `runs/make-signoff-rel15.rst`).
 
 **Release 1.2** is commit `09c3b27` (run REL13, `runs/release-1.2.rst`), **release 1.1** is
 commit `a68cdd9` (run REL12, `runs/release-1.1.rst`), both signed off at both grades, and
 **release 1.0** is commit `1047e8c`, signed off at 850 MHz (run REL, `runs/release-1.0.rst`).
 
-Figures below are from run REL14 (RTL `90b663f`, flow and checks at `3b35d29`) except where
-a row names another run. Power, IR drop and the paths that touch a macro rest on the abstract,
-typical-only register file model and are estimates.
+Figures below are from run REL14 (RTL `90b663f`, flow and checks at `3b35d29`), which run REL15
+at `abbcc22` repeated, except where a row names another run. Power, IR drop and the paths that
+touch a macro rest on the abstract, typical-only register file model and are estimates.
 
 | 950 MHz grade, run REL14 | figure |
 |---|---|
@@ -124,8 +126,8 @@ package `rumur` for `make model`.
 | `make views` | the hand-off views in `build/backend/handoff/`: GDS, netlists, SPEF, Liberty per corner, abstract, standalone SDC per mode and corner, pin list, chains, BIST table, spare cell list |
 | `make views-check` | reads every view back and times each grade's SDC against that grade's sign-off run |
 | `make eco` | the timing ECO, from the routed database to the final one |
-| `make own-checks` | outline, pins, chains and spare cells, scan shift, four-state reset, collars, MBIST cycles, IR drop in MBIST |
-| `make signoff` | every stage from a clean checkout, the views, `signoff --release` of both grades, the views' read-back and the own checks, one at a time; each part runs even when one before it fails, and the target then fails |
+| `make own-checks` | outline, pins, chains and spare cells, scan shift, four-state reset, collars, MBIST cycles (its bench build takes about 7 minutes and 6 GB, `runs/make-signoff-rel15.rst`), IR drop in MBIST |
+| `make signoff` | every stage from a clean checkout, the views, `signoff --release` of both grades, the views' read-back and the own checks, one at a time (319 minutes in run REL15 on 15 cores); each part runs even when one before it fails, and the target then fails |
 | `make report-endpoints` | the ten worst setup endpoints at SS with unit and logic depth |
 
 Documents are in `doc/` (start at `doc/index.rst`), run records in `runs/`.
